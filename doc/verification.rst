@@ -1,0 +1,116 @@
+Moab-MUD verification plan
+==========================
+
+The block is checked against the reference model (model/), which follows doc/specification.rst and doc/interface.rst at chip granularity. The model writes the stimulus and the expected soft words of every testbench run into tests/cases/RUN/. The self-checking testbench (tb/) plays the stimulus into the RTL or a netlist and checks every soft word, the register reads and the error flags.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - covers
+   * - ``workload``
+     - 48 fingers, 8 users, 3.84 Mcps, ``soft_ready`` high; prints ``FIGURE soft_symbols_per_kcycle`` and the longest window-to-soft-word latency, and fails on any drop, gap flag or error flag
+     - throughput, activity for power
+   * - ``core_reset``
+     - ``rst_n`` pulsed in mid-traffic, with a sample word and a register request in the first cycle after it ends
+     - core reset alone
+   * - ``cfg_reset``
+     - ``cfg_rst_n`` pulsed in mid-traffic and during an open register write, with a request in the first cycle after it ends; soft words must go on unchanged
+     - register port reset alone
+   * - ``early_reset``
+     - reset long before the first slot start, stream entered in mid-slot
+     - start-up alignment
+   * - ``backpressure``
+     - ``soft_ready`` low for a long stall, then short random stalls
+     - drops, gap flag, drop counter
+   * - ``bringup``
+     - a user brought up one finger at a time with unequal delays, then a finger disabled in mid-stream
+     - joining, masks, order
+   * - ``delay_change``
+     - delay changes of 2 and 30 half-chips in mid-stream
+     - window ownership, no symbol served twice
+   * - ``code_change``
+     - code writes in mid-stream with fingers 15 chips apart, and a second write while the first waits
+     - code switch symbol, restart
+   * - ``saturation``
+     - full-scale samples, weights driven to the rail, every step size
+     - saturation and rounding corners
+   * - ``alignment``
+     - misplaced slot start, parity error, wrong antenna order, two words of one antenna too close
+     - resynchronization, error flags
+   * - ``same_chip``
+     - every finger of a lane ends its window on the same chip
+     - worst-case lane wait, latency
+   * - ``registers``
+     - every register, reserved bits, unmapped addresses, write-1-to-clear
+     - register map
+
+Vector files
+------------
+
+Each run has two files in tests/cases/RUN/, read by ``$readmemh``. Each line is one 64-bit entry in 16 hex digits. Both files end with an all-zero entry.
+
+``stimulus.mem`` holds the entries in the order in which the testbench applies them. Bits 63:60 give the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - entry
+     - fields
+   * - 0
+     - end
+     - the testbench waits ``DRAIN`` cycles (bits 31:0, at least 3000) and checks that nothing more is expected
+   * - 1
+     - sample word
+     - bits 35:0 the word, bits 55:40 idle ``clk`` cycles before it (``smp_in_valid`` low), counted from the cycle after the previous entry ended
+   * - 2
+     - register write
+     - bits 39:32 address, bits 31:0 data; a full four-phase access, the next entry starts after ``reg_ack`` falls
+   * - 3
+     - register read
+     - bits 39:32 address, bits 31:0 expected data, bit 40 set to check the ``DROPPED`` counter against the testbench's own count of skipped symbols instead of bits 31:0
+   * - 4
+     - core reset
+     - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises
+   * - 5
+     - register port reset
+     - bits 15:0 ``cfg_clk`` cycles with ``cfg_rst_n`` low; bit 16 as for kind 4; bit 17 set if the reset is asserted while the previous entry's register write is still open (``reg_req`` high, before ``reg_ack``)
+   * - 6
+     - soft ready
+     - bit 0 the level of ``soft_ready`` from now on; bits 31:16 if not zero, a seed for random stalls (ready high with probability one half in each cycle) until the next kind-6 entry
+   * - 7
+     - wait
+     - bits 31:0 ``clk`` cycles
+   * - 8
+     - write without waiting
+     - as kind 2, but the next entry starts at once while the access goes on; used for a code write that the block holds
+
+Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. A sample word of kind 1 is held for exactly one ``clk`` cycle.
+
+``expect.mem`` holds the expected soft words in the order in which the model emits them. Words of different users are checked independently, so their order across users is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - the soft word as specified in doc/interface.rst, with the gap flag as expected when no symbol of the user is dropped in the testbench
+   * - 32
+     - droppable: the symbol may be missing because of back-pressure or a resynchronization
+   * - 33
+     - last entry of the file before the end marker
+   * - 63:40
+     - index (from 0) of the stimulus entry whose sample word ended the symbol's last window, for the latency figure
+
+Checking rules
+~~~~~~~~~~~~~~
+
+For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A register read with bit 40 compares ``DROPPED`` with the count so far.
+
+A run ends with ``BENCH PASS`` only when every check passed and the watchdog did not fire.

@@ -1,0 +1,8 @@
+# expect: from the east core edge
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - 480}] $y
+    break
+  }
+}

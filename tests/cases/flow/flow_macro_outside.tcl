@@ -1,0 +1,9 @@
+# expect: reaches outside the core
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+lassign [[lindex $macros 3] getLocation] x y
+[lindex $macros 3] setLocation [expr {$x + 50000}] $y

@@ -1,0 +1,319 @@
+// Symbol combiner, symbol order and soft word FIFO.
+module moab_combiner #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  soft_shift,
+  input  logic [47:0] member,
+  input  logic [39:0] member_number,   // user u in 5u+4:5u
+  input  logic [7:0]  settled_valid,
+  input  logic [39:0] settled_number,  // user u in 5u+4:5u
+  input  logic [7:0]  no_fingers,
+  input  logic        resync,
+  input  logic        token_valid,
+  input  logic [5:0]  token_finger,
+  input  logic [4:0]  token_number,
+  input  logic [33:0] token_v,         // Q in 33:17, I in 16:0
+  output logic [4:0]  dropped_count,
+  output logic        soft_valid,
+  output logic [23:0] soft_data,
+  input  logic        soft_ready
+);
+
+  localparam int USERS = 8;
+  localparam int ACCUMULATORS = (LANES == 3) ? 3 : 2;
+  localparam int SLOTS = USERS * ACCUMULATORS;
+  localparam int DEPTH = 16;
+
+  // ACCUMULATOR STATE
+  logic [SLOTS-1:0] open;
+  logic [4:0]       number [SLOTS];
+  logic [5:0]       owed [SLOTS];
+  logic [18:0]      sum_i [SLOTS];
+  logic [18:0]      sum_q [SLOTS];
+  logic [SLOTS-1:0] settled_ok;        // settled check of the previous cycle
+  logic [USERS-1:0] gap;
+
+  // TOKEN MATCH
+  logic [47:0]      token_mask;
+  logic [SLOTS-1:0] token_match;
+  logic [18:0]      matched_i;
+  logic [18:0]      matched_q;
+  logic [18:0]      added_i;
+  logic [18:0]      added_q;
+
+  assign token_mask = 48'(1) << token_finger;
+
+  always_comb begin
+    matched_i = '0;
+    matched_q = '0;
+    for (int a = 0; a < SLOTS; a++) begin
+      token_match[a] = token_valid && open[a] && number[a] == token_number && |(owed[a] & token_mask[6*(a/ACCUMULATORS) +: 6]);
+      matched_i = matched_i | (token_match[a] ? sum_i[a] : 19'd0);
+      matched_q = matched_q | (token_match[a] ? sum_q[a] : 19'd0);
+    end
+  end
+
+  assign added_i = matched_i + 19'(signed'(token_v[16:0]));
+  assign added_q = matched_q + 19'(signed'(token_v[33:17]));
+
+  // MEMBERSHIP
+  logic [USERS-1:0] member_any;
+  logic [SLOTS-1:0] member_hit;
+  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] allocate;
+  logic [SLOTS-1:0] evict;
+
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      logic found;
+      logic any_free;
+      logic chosen;
+      member_any[u] = |member[6*u +: 6];
+      found = 1'b0;
+      any_free = 1'b0;
+      for (int k = 0; k < ACCUMULATORS; k++) begin
+        member_hit[u*ACCUMULATORS+k] = member_any[u] && open[u*ACCUMULATORS+k] && number[u*ACCUMULATORS+k] == member_number[5*u +: 5];
+        found = found | member_hit[u*ACCUMULATORS+k];
+        any_free = any_free | !open[u*ACCUMULATORS+k];
+      end
+
+      // Oldest by number, the first accumulator if the numbers are not ordered.
+      chosen = 1'b0;
+      for (int k = 0; k < ACCUMULATORS; k++) begin
+        logic candidate;
+        candidate = 1'b1;
+        for (int j = 0; j < ACCUMULATORS; j++) begin
+          if (j != k && later(number[u*ACCUMULATORS+k], number[u*ACCUMULATORS+j])) begin
+            candidate = 1'b0;
+          end
+        end
+        oldest[u*ACCUMULATORS+k] = candidate && !chosen;
+        chosen = chosen | candidate;
+      end
+      if (!chosen) begin
+        oldest[u*ACCUMULATORS] = 1'b1;
+      end
+
+      // Lowest free accumulator, else the oldest.
+      chosen = 1'b0;
+      for (int k = 0; k < ACCUMULATORS; k++) begin
+        logic target;
+        target = any_free ? !open[u*ACCUMULATORS+k] && !chosen : oldest[u*ACCUMULATORS+k];
+        chosen = chosen | target;
+        allocate[u*ACCUMULATORS+k] = member_any[u] && !found && target;
+        evict[u*ACCUMULATORS+k] = member_any[u] && !found && target && open[u*ACCUMULATORS+k];
+      end
+    end
+  end
+
+  // COMPLETION AND ORDER
+  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] grant;
+  logic             grant_any;
+  logic [2:0]       grant_user;
+  logic [4:0]       grant_number;
+  logic [18:0]      grant_i;
+  logic [18:0]      grant_q;
+
+  // A user with a member strobe waits one cycle, so that a strobe never
+  // meets the symbol that leaves in the same cycle.
+  always_comb begin
+    for (int a = 0; a < SLOTS; a++) begin
+      logic older_open;
+      older_open = 1'b0;
+      for (int j = 0; j < ACCUMULATORS; j++) begin
+        if (j != a % ACCUMULATORS && open[a-a%ACCUMULATORS+j] && later(number[a], number[a-a%ACCUMULATORS+j])) begin
+          older_open = 1'b1;
+        end
+      end
+      ready[a] = open[a] && owed[a] == 6'd0 && settled_ok[a] && !older_open && !member_any[a/ACCUMULATORS] && !resync;
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    grant_any = 1'b0;
+    for (int a = 0; a < SLOTS; a++) begin
+      if (ready[a] && !grant_any) begin
+        grant[a] = 1'b1;
+        grant_any = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    grant_user = '0;
+    grant_number = '0;
+    grant_i = '0;
+    grant_q = '0;
+    for (int a = 0; a < SLOTS; a++) begin
+      grant_user = grant_user | (grant[a] ? 3'(a / ACCUMULATORS) : 3'd0);
+      grant_number = grant_number | (grant[a] ? number[a] : 5'd0);
+      grant_i = grant_i | (grant[a] ? sum_i[a] : 19'd0);
+      grant_q = grant_q | (grant[a] ? sum_q[a] : 19'd0);
+    end
+  end
+
+  // ACCUMULATOR UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= '0;
+      settled_ok <= '0;
+      for (int a = 0; a < SLOTS; a++) begin
+        number[a] <= '0;
+        owed[a] <= '0;
+      end
+    end else begin
+      for (int a = 0; a < SLOTS; a++) begin
+        settled_ok[a] <= no_fingers[a/ACCUMULATORS] || (settled_valid[a/ACCUMULATORS] && !later(number[a], settled_number[5*(a/ACCUMULATORS) +: 5]));
+        if (resync) begin
+          open[a] <= 1'b0;
+        end else if (allocate[a]) begin
+          open[a] <= 1'b1;
+          number[a] <= member_number[5*(a/ACCUMULATORS) +: 5];
+          owed[a] <= member[6*(a/ACCUMULATORS) +: 6];
+        end else begin
+          if (grant[a]) begin
+            open[a] <= 1'b0;
+          end
+          if (token_match[a] || member_hit[a]) begin
+            owed[a] <= (owed[a] & ~(token_match[a] ? token_mask[6*(a/ACCUMULATORS) +: 6] : 6'd0)) | (member_hit[a] ? member[6*(a/ACCUMULATORS) +: 6] : 6'd0);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < SLOTS; a++) begin
+      if (allocate[a]) begin
+        sum_i[a] <= '0;
+        sum_q[a] <= '0;
+      end else if (token_match[a]) begin
+        sum_i[a] <= added_i;
+        sum_q[a] <= added_q;
+      end
+    end
+  end
+
+  // DROPS AND GAP FLAGS
+  logic [4:0] fifo_count;
+  logic       emit_valid;
+  logic       fifo_full;
+  logic [4:0] drops;
+
+  // The word in the rounding stage already holds its FIFO entry.
+  assign fifo_full = fifo_count == 5'(DEPTH) || (fifo_count == 5'(DEPTH - 1) && emit_valid);
+
+  always_comb begin
+    drops = '0;
+    for (int a = 0; a < SLOTS; a++) begin
+      drops = drops + 5'(resync ? open[a] : evict[a]);
+    end
+    drops = drops + 5'(grant_any && fifo_full);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_count <= '0;
+      gap <= '0;
+    end else begin
+      dropped_count <= drops;
+      for (int u = 0; u < USERS; u++) begin
+        if (resync || |evict[u*ACCUMULATORS +: ACCUMULATORS] || (grant_any && fifo_full && grant_user == 3'(u))) begin
+          gap[u] <= 1'b1;
+        end else if (grant_any && grant_user == 3'(u)) begin
+          gap[u] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ROUNDING STAGE
+  logic        emit_gap;
+  logic [2:0]  emit_user;
+  logic [3:0]  emit_number;
+  logic [18:0] emit_i;
+  logic [18:0] emit_q;
+  logic [23:0] push_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid <= 1'b0;
+    end else begin
+      emit_valid <= grant_any && !fifo_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_any) begin
+      emit_gap <= gap[grant_user];
+      emit_user <= grant_user;
+      emit_number <= grant_number[3:0];
+      emit_i <= grant_i;
+      emit_q <= grant_q;
+    end
+  end
+
+  assign push_data = {emit_gap, emit_number, emit_user, soft_value(emit_q, soft_shift), soft_value(emit_i, soft_shift)};
+
+  // OUTPUT FIFO
+  logic [23:0] fifo [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [23:0] follow_data;
+  logic        pop;
+
+  assign pop = soft_valid && soft_ready;
+  assign follow_data = fifo[read_pointer + 4'd1];
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      fifo[write_pointer] <= push_data;
+    end
+  end
+
+  // soft_data mirrors the head entry so that the port is driven from a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+      soft_valid <= 1'b0;
+      soft_data <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'(emit_valid);
+      read_pointer <= read_pointer + 4'(pop);
+      fifo_count <= fifo_count + 5'(emit_valid) - 5'(pop);
+      soft_valid <= fifo_count > 5'd1 || emit_valid || (fifo_count == 5'd1 && !pop);
+      if (fifo_count == 5'd0 || (fifo_count == 5'd1 && pop)) begin
+        soft_data <= push_data;
+      end else if (pop) begin
+        soft_data <= follow_data;
+      end
+    end
+  end
+
+  function automatic logic later(input logic [4:0] a, input logic [4:0] b);
+    logic [4:0] difference;
+    difference = a - b;
+    later = difference != 5'd0 && difference < 5'd16;
+  endfunction
+
+  function automatic logic [7:0] soft_value(input logic [18:0] value, input logic [3:0] shift);
+    logic [19:0] half;
+    logic [19:0] rounded;
+    half = (shift == 4'd0) ? 20'd0 : 20'(1) << (shift - 4'd1);
+    rounded = 20'(signed'(20'(signed'(value)) + half) >>> shift);
+    if (rounded[19] && !(&rounded[18:7])) begin
+      soft_value = 8'h80;
+    end else if (!rounded[19] && (|rounded[18:7])) begin
+      soft_value = 8'h7f;
+    end else begin
+      soft_value = rounded[7:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it and reported faults they could show. A second reading of the plan added six cases (R1 to R6) on ordering and reset hazards. Each fault below is settled in doc/specification.rst or doc/interface.rst, and each serious one has a test or run that fails without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - After a reset, finger A (delay 0) is first served at symbol 1 and finger B (delay 8 half-chips) at symbol 0. Symbol 0 waits for A forever, and symbol 2 later reuses its accumulator with the old partial sum. A delay change from 30 to 32 half-chips serves symbol 0 twice.
+     - Windows carry their number. Members of a symbol are set only by window ends, and a symbol completes once every enabled finger has ended that number. A window whose number is not above the finger's last is not served.
+     - bench ``bringup``, ``delay_change``, ``core_reset``
+   * - L2
+     - serious
+     - Core reset released at chip 2200 of a slot starts the chip index at 0, so windows are 152 chips off and a wrapping window reads SRAM words never written.
+     - Nothing is written or served before the first slot start. A misplaced slot start or parity error moves the index and restarts the fill.
+     - bench ``early_reset``, ``alignment``; gate-level runs from random SRAM contents
+   * - O3
+     - serious
+     - Every update is a multiple of the projected samples, so rounding builds up a component along the code (with the all-ones code the weights reach the rail). Full-scale weights and samples overflow a 24-bit sum by one.
+     - The update takes out ``s[k] c / 16`` before rounding, weights saturate to plus or minus 2047, products are narrowed by one bit, and the accumulation is proved exact.
+     - model long run (model/README.rst), bench ``saturation``
+   * - L4
+     - serious at 3 lanes
+     - At 3 lanes a lane needs 576 of 583 cycles, so a finger can be served after its next window ends and its symbols can arrive out of order.
+     - Pending store two deep and three accumulators per user at 3 lanes; one deep and two at 4 lanes.
+     - bench ``same_chip`` (latency figure)
+   * - B2
+     - serious
+     - Separate west input and east output registers, 0.3 ns apart, fail hold across two abutted instances at the fast corner.
+     - One register by the west pins feeds the store and the east pins. Sample ports carry a minimum delay of 0.
+     - placed timing at the fast corner (runs/)
+   * - B1
+     - serious
+     - At 53% and 4:1 the channel beside the weight macros is about 75 um, not 100 um.
+     - Utilization is defined, the channel planned at 55 to 90 um, vertical traffic limited, track use reported at global route.
+     - global-route report of the west channel (runs/)
+   * - O4
+     - moderate
+     - A throughput figure counted internal events and missed output drops.
+     - ``soft_symbols_per_kcycle`` is counted at the south port, and the run fails on any drop.
+     - bench ``workload``
+   * - L5
+     - moderate
+     - A long stall drops 32 symbols per user and the next word's symbol number looks continuous.
+     - Gap flag on the first word after a drop, drop counter.
+     - bench ``backpressure``
+   * - B3
+     - moderate
+     - A two-stage multiplier makes the turnaround either collide or exceed 4 cycles.
+     - The frame is counted by multiplier issue, with filter in 0 to 15 and update from 18 or 19.
+     - assertion in ``moab_mac_lane``
+   * - B4
+     - moderate
+     - SRAM clock pins planned early took up most of the skew budget.
+     - SRAM clock pins are balanced with the registers and counted in the skew.
+     - clock skew script at the first routed run
+   * - B5
+     - minor
+     - SRAM input hold rises with the clock pin's slew.
+     - Sharp SRAM clock slew and delay cells on SRAM inputs.
+     - hold at both corners in the first routed run
+   * - R1
+     - serious
+     - A delay write applied at the window end on which the window became pending lets the lane read that window with the new delay, 432 cycles later, from chips partly 512 chips old.
+     - A table write is applied only when the finger has no window pending or being read, so every window is read with the entry under which it ended.
+     - bench ``delay_change`` (write of 30 half-chips during window 5)
+   * - R2
+     - serious
+     - ``cfg_rst_n`` falling while the core's synchronized request is high clears the address and data under it, so the core can write another finger's entry.
+     - Address, data and direction are held in flops without reset, loaded only while request and synchronized acknowledge are low. Read data likewise against a core reset.
+     - bench ``cfg_reset`` (reset during an open write, other entries read back unchanged)
+   * - R3
+     - serious
+     - Disabling finger F while its symbol is open lets finger A's next symbol leave first, or a later token of F reopen a symbol that was emitted without it.
+     - A finger stays owed in every symbol whose window it ended while enabled, and a user's symbols leave in number order.
+     - bench ``bringup`` (disable in mid-stream, both delay orders)
+   * - R4
+     - serious
+     - After an alignment jump a new window 0 of finger A is added to the accumulator still open for the old symbol 0.
+     - A resynchronization closes every open symbol as dropped, sets every gap flag, clears pending windows and window numbers, and restarts every finger.
+     - bench ``alignment`` (slot start at chip 24 with a symbol open)
+   * - R5
+     - serious
+     - A code write between two fingers' window ends of one symbol mixes old and new codes in one soft word.
+     - The new code applies from the first symbol number that no finger of the user has ended, to all its fingers, with their adapted parts restarted.
+     - bench ``code_change``
+   * - R6
+     - serious
+     - Two words of one antenna a few cycles apart overflow the one-word write buffer without any error, leaving a 512-chip-old sample in every window that covers it.
+     - Same-antenna words must be at least 10 cycles apart. An overflow sets ``SAMPLE_OVERFLOW`` and resynchronizes.
+     - bench ``alignment`` (two antenna-0 words 3 cycles apart)

@@ -173,7 +173,7 @@ The front end delivers, for every chip, one word for antenna 0 and then one word
 
 Every word is forwarded unchanged to ``smp_out_*`` one cycle after it arrives, including during alignment errors. While the core is in reset, ``smp_out_valid`` is low and words are not taken. The reset synchronizer releases the core at the second rising edge of ``clk`` after ``rst_n`` rises, so the first word taken is the one sampled at the third edge. A word presented in the first or second cycle after ``rst_n`` rises is ignored and not forwarded.
 
-Two words of the same antenna must be at least 10 core cycles apart. A sample bank can be busy with reads for 8 cycles, and each antenna has a one-word write buffer, so a closer pair can overflow it. An overflow drops the newer word, sets the ``SAMPLE_OVERFLOW`` flag and resynchronizes the stream (see below).
+Two words of the same antenna must be at least 10 core cycles apart. A sample bank can be busy with reads for 8 cycles, and each antenna has a one-word write buffer, so a closer pair could overflow it. A word that passes the alignment checks and comes fewer than 10 cycles after the previous word taken for its antenna is dropped, whatever the state of the banks. It sets the ``SAMPLE_OVERFLOW`` flag and resynchronizes the stream (see below), and it still moves the chip index and the expected antenna on.
 
 Stream alignment
 ~~~~~~~~~~~~~~~~
@@ -368,7 +368,7 @@ Finger f belongs to user ``f / 6`` and antenna ``(f / 3) mod 2``, as path ``f mo
      - a word's chip parity disagrees with the chip index
    * - 2
      - ``SAMPLE_OVERFLOW``
-     - a sample word arrived while its antenna's write buffer was full
+     - a sample word came fewer than 10 cycles after the previous word of its antenna
    * - 3
      - ``OVERRUN``
      - a window ended while its finger's pending store was full
@@ -388,17 +388,19 @@ Finger table writes
 
 A write to ``FINGER[f]`` is stored at once and read back at once, but the scheduler applies it only when finger f has no window waiting for a lane and none being read from the sample store. Until then the finger runs on the entry it had. A window keeps the delay, phase and enable under which it ended until its lane has read it. A second write before the first is applied replaces it.
 
-- An enable takes effect at the finger's first window end after it is applied. The finger joins its user from the first symbol that no other finger of the user has ended yet, starts its adapted part at zero, and loads ``H_INIT`` into its channel estimate.
+- An enable is a write that sets ``ENABLE`` on a finger that is disabled. It takes effect at the finger's first window end after it is applied. The finger joins its user from the first symbol that no other finger of the user has ended yet, starts its adapted part at zero, and loads ``H_INIT`` into its channel estimate.
 - A disable stops new windows. The windows that ended while the finger was enabled are still served, and their symbols wait for them.
 - A delay change takes effect at the next window end under the new delay. A window that ends less than 16 chips after the finger's previous window end is not served, and a window whose number is not above the last one the finger ended is not served. So no symbol is served twice, and the finger sits out at most one symbol.
-- A change of ``H_INIT`` alone is used at the finger's next restart.
+- A write that keeps ``ENABLE`` set changes the delay and ``H_INIT`` and restarts nothing. A change of ``H_INIT`` is used at the finger's next restart.
+- A write that lands while a window of the finger is still filling applies to that window, because the window has not ended.
+- While a finger table write is waiting to be applied, a code write or an enable of another finger of the same user may see the user's latest window number before or after the waiting write, so its first symbol is not specified to the symbol. Software should leave about 500 core cycles between them.
 
 Code writes
 ~~~~~~~~~~~
 
 A new code takes effect for all of the user's fingers from one symbol number: the first number that no finger of the user had ended when the write landed. Windows with lower numbers use the old code. Each finger restarts its adapted part at zero on its first window with the new code. If no finger of the user has ended a window since the last core reset or resynchronization, the code takes effect at once.
 
-A second write to a code register while the previous change still waits is held, with ``reg_ack`` low, until that change has reached all fingers (at most three symbol periods, about 1750 core cycles, while samples flow). A read of ``CODE[u]`` returns the last value written.
+A second write to a code register while the previous change still waits is held, with ``reg_ack`` low, until that change has reached all fingers (at most three symbol periods, about 1750 core cycles, while samples flow). A read of ``CODE[u]`` returns the last value written, which is the waiting code while a change waits.
 
 Status and counter
 ~~~~~~~~~~~~~~~~~~

@@ -152,9 +152,9 @@ Sample store and input stage
 
 The sample store has four single-port 256x32 SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``): bank ``2a + b`` holds antenna ``a``'s chips of parity ``b``. Chip ``i`` of antenna ``a`` is written to bank ``2a + (i mod 2)`` at address ``(i / 2) mod 256``, as the word arrives (both half-chip phases). The store holds the last 512 chips of each antenna.
 
-The input stage registers ``smp_in_*`` once. That register drives ``smp_out_*`` and the write path, so the west and east port registers are the same flops. Each antenna has a one-word write buffer, because its banks can be busy with reads for 8 cycles. A word waiting in the buffer is written in the first cycle in which its bank is free. A word that arrives for an antenna whose buffer is still full is dropped (``SAMPLE_OVERFLOW``, resynchronization).
+The input stage registers ``smp_in_*`` once. That register drives ``smp_out_*`` and the write path, so the west and east port registers are the same flops. Each antenna has a one-word write buffer, because its banks can be busy with reads for 8 cycles. A word waiting in the buffer is written in the first cycle in which its bank is free. A sample bank is busy for at most 8 cycles, so a word that comes 10 cycles or more after the previous word of its antenna always finds the buffer free. The overflow rule is therefore stated by spacing, which does not depend on the read schedule: a word that passes the alignment checks and comes fewer than 10 cycles after the previous word taken for its antenna is dropped (``SAMPLE_OVERFLOW``, resynchronization). The dropped word still moves the chip index and the expected antenna on.
 
-The chip index and its alignment checks are given in doc/interface.rst (Stream alignment). The input stage keeps a fill count, the number of antenna-0 words written since the last start or resynchronization, saturating at 16. When a word of chip ``i`` is written into its bank, the input stage reports a write event (antenna, chip index ``i``, and whether the fill count is 16). The scheduler uses the event to end windows.
+The chip index and its alignment checks are given in doc/interface.rst (Stream alignment). The input stage keeps a fill count, the number of antenna-0 words taken (passed the checks) since the last start or resynchronization, saturating at 16. When a word of chip ``i`` is written into its bank, the input stage reports a write event (antenna, chip index ``i``, and whether the fill count had reached 16 with chip ``i``'s antenna-0 word). The scheduler uses the event to end windows. A word still in its write buffer at a resynchronization is written but reports no event. The first slot start after a core reset is a start, not a resynchronization, and it is parity-checked like any antenna-0 word.
 
 Scheduling
 ----------
@@ -170,16 +170,17 @@ Window ends
 A write event of antenna a and chip i ends window ``n = ((i - floor(d/2) - 15) mod 512) / 16`` of every enabled finger on antenna a for which ``(i - floor(d/2) - 15) mod 16 = 0``. Each finger keeps ``last_n`` and ``last_end`` (the number and end chip of the last window it ended, or none). For each such window end:
 
 - If ``last_n`` is set and ``later(n, last_n)`` is false, nothing happens. The window was covered before a delay change.
-- Otherwise ``last_n = n`` and ``last_end = i``, and the window is served when all of these hold: the fill count is 16; ``last_end`` was none or ``(i - last_end) mod 512`` is at least 16; the finger's pending store has room. A window that fails only the last condition sets ``OVERRUN``.
+- Otherwise ``last_n = n`` and ``last_end = i``, ``user_last`` is updated (below), and the window is served when all of these hold: the fill count is 16; ``last_end`` was none or ``(i - last_end) mod 512`` is at least 16; the finger's pending store has room. A window that fails only the last condition sets ``OVERRUN``.
 - A served window becomes pending, with its number, and the finger becomes a member of symbol n of its user (the combiner is told at once, see Combiner rules).
-- The user's ``user_last`` becomes n if it was none or ``later(n, user_last)``.
+- The user's ``user_last`` becomes n if it was none or ``later(n, user_last)``, whether or not the window is served.
+- When several fingers of one user end windows on one event, their numbers agree under the delay rule. The hardware uses the number of the lowest-numbered finger for the user's member strobe and ``user_last``.
 
-The pending store holds one window at ``LANES`` = 4 and two at ``LANES`` = 3. While a finger has a pending window, or one being read from the sample store, its active entry (enable and delay) does not change. A finger table write is applied to the active entry in the first cycle in which the finger has neither. Applying an enable sets ``last_n = user_last`` (none if ``user_last`` is none), so the finger joins from the first symbol that no other finger of the user has ended, and marks the finger to restart both its adapted part and its channel estimate on its next served window. Applying a disable clears ``last_n``. When the last enabled finger of a user is disabled, ``user_last`` is cleared.
+The pending store holds one window at ``LANES`` = 4 and two at ``LANES`` = 3. While a finger has a pending window, or one being read from the sample store, its active entry (enable and delay) does not change. A finger table write is applied to the active entry in the first cycle in which the finger has neither. An enable is a write that sets ``ENABLE`` on a finger whose active entry is disabled. A write that keeps ``ENABLE`` set changes only the delay and ``H_INIT`` and restarts nothing. Applying an enable sets ``last_n = user_last`` (none if ``user_last`` is none) and leaves ``last_end`` none, so the finger joins from the first symbol that no other finger of the user has ended, and marks the finger to restart both its adapted part and its channel estimate on its next served window. Applying a disable clears ``last_n`` and ``last_end``. A window counts as being read from its job strobe to the last bank read, 9 cycles, and an application that meets a write event on the finger's antenna waits one cycle. A table write that lands while a window is still filling applies to that window, because the window has not ended. When the last enabled finger of a user is disabled, ``user_last`` is cleared.
 
 Lanes and the frame
 ~~~~~~~~~~~~~~~~~~~
 
-Finger f belongs to lane ``f mod LANES`` at slot ``f / LANES``, so a lane holds 12 fingers (16 at ``LANES`` = 3). A global frame counter runs from 0 to 35. Lane L's sample slot starts at frame cycle ``L * 36 / LANES`` and lasts ``36 / LANES`` cycles. At the start of the slot the scheduler takes one pending window of the lane's fingers, in round-robin order of slots after the one it served last, and issues it as a job. A job carries the finger, antenna, the window's first chip ``(floor(d/2) + 16n) mod 512``, the phase ``d mod 2``, n, the code to use, and the two restart marks. In the first 8 cycles of the slot the sample store reads the two banks of the job's antenna in parallel, 2 chips a cycle. The other antenna's banks, and the spare cycles of the slot, are free for writes. A lane starts one finger-symbol every 36 cycles, so 4 lanes serve 48 fingers in 432 of the 583 cycles of a symbol, and a window waits at most 432 cycles for its lane.
+Finger f belongs to lane ``f mod LANES`` at slot ``f / LANES``, so a lane holds 12 fingers (16 at ``LANES`` = 3). A global frame counter runs from 0 to 35. Lane L's sample slot starts at frame cycle ``L * 36 / LANES`` and lasts ``36 / LANES`` cycles. The scheduler chooses, two cycles before the slot starts, one pending window of the lane's fingers, in round-robin order of slots after the one it served last, and issues it as a job at the start of the slot. A job carries the finger, antenna, the window's first chip ``(floor(d/2) + 16n) mod 512``, the phase ``d mod 2``, n, the code to use, and the two restart marks. In the 8 cycles after the job strobe the sample store reads the two banks of the job's antenna in parallel, 2 chips a cycle, and the write port of that antenna is not ready in exactly those cycles. Window beat j (chips 2j and 2j+1) is on the window bus 4 + j cycles after the job strobe, and the finger output leaves the lane exactly 32 cycles after it. ``MU`` and ``Y_SHIFT`` are taken at the job strobe. The other antenna's banks, and the spare cycles of the slot, are free for writes. A lane starts one finger-symbol every 36 cycles, so 4 lanes serve 48 fingers in 432 of the 583 cycles of a symbol, and a window waits at most 432 cycles for its lane.
 
 Code changes
 ~~~~~~~~~~~~
@@ -188,12 +189,12 @@ Each user has a current code and, while a change waits, a next code with its fir
 
 A job takes the next code if a change waits and ``later(n, n_new)`` or ``n = n_new``, else the current code. Every finger carries a mark that is set on each of its user's code writes. A job that takes the newest written code clears the mark, and restarts the adapted part if the mark was set.
 
-The change reaches all fingers when any finger of the user ends a window with ``(n - n_new) mod 32`` from 2 to 15, because the user's delays lie within one symbol, so every window below ``n_new`` has ended at least 16 chips earlier and been issued. The next code then becomes the current one. A change also completes at once on a resynchronization and when the user has no enabled finger. A second code write for the user waits until the first change completes.
+The change reaches all fingers when any enabled finger of the user ends a window (served or not, including one that does not advance ``last_n``) with ``(n - n_new) mod 32`` from 2 to 15, because the user's delays lie within one symbol, so every window below ``n_new`` has ended at least 16 chips earlier and been issued. The next code then becomes the current one. A change also completes at once on a resynchronization and when the user has no enabled finger, and a code write that lands in the same cycle as a resynchronization takes effect at once. A second code write for the user waits until the first change completes, and is then performed before the next write event, so its ``n_new`` is one above the window that completed the first change. A read of ``CODE[u]`` returns the next code while a change waits.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
 
-The input stage signals a resynchronization for every alignment, parity or overflow event. The scheduler clears every pending window, ``last_n`` and ``user_last``, completes waiting code changes, and marks every finger for both restarts. The combiner closes every open symbol as dropped and sets every user's gap flag. Jobs already issued finish, but their results find no open symbol and are discarded, and the restart marks overwrite whatever they leave in the weights and estimates. No new window is served until the fill count reaches 16 again, which is much longer than a job takes.
+The input stage signals a resynchronization for every alignment, parity or overflow event. The scheduler clears every pending window, ``last_n``, ``last_end`` and ``user_last``, completes waiting code changes, and marks every finger for both restarts. The combiner closes every open symbol as dropped and sets every user's gap flag. Jobs already issued finish, but their results find no open symbol and are discarded, and the restart marks overwrite whatever they leave in the weights and estimates. No new window is served until the fill count reaches 16 again, which is much longer than a job takes.
 
 Combiner rules
 ~~~~~~~~~~~~~~
@@ -269,23 +270,26 @@ All on ``clk``. A strobe is high for one cycle.
      - ``chip_written``, ``chip_antenna``, ``chip_index[8:0]``, ``chip_full``; ``resync``; ``align_error``, ``parity_error``, ``sample_overflow``, ``running``
      - write event strobe, resynchronization strobe, error strobes, level
    * - control, sample store and lanes
-     - ``frame_cycle[5:0]``; ``job_valid``, ``job_lane``, ``job_finger[5:0]``, ``job_antenna``, ``job_first_chip[8:0]``, ``job_phase``, ``job_number[4:0]``, ``job_code[15:0]``, ``job_restart_weights``, ``job_restart_estimate``, ``job_h_init[15:0]``
-     - job strobe at the first cycle of lane ``job_lane``'s slot
+     - ``job_valid``, ``job_lane[1:0]``, ``job_finger[5:0]``, ``job_antenna``, ``job_first_chip[8:0]``, ``job_phase``, ``job_number[4:0]``, ``job_code[15:0]``, ``job_restart_weights``, ``job_restart_estimate``, ``job_h_init[15:0]``
+     - job strobe at the first cycle of lane ``job_lane``'s slot; the sample store and the lanes take their timing from it
    * - control, lanes and back end
      - ``mu[3:0]``, ``beta[2:0]``, ``y_shift[3:0]``, ``soft_shift[3:0]``
      - ``CONTROL`` fields
    * - sample store, correlators
      - ``win_valid``, ``win_lane``, ``win_index[2:0]``, ``win_data[63:0]``
-     - window bus, window chips ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32) for ``j = win_index``, a fixed number of cycles after the job
+     - window bus, window chips ``2j`` (bits 31:0) and ``2j+1`` (bits 63:32) for ``j = win_index``, 4 + j cycles after the job
    * - lanes, channel estimator
      - ``res_valid``, ``res_finger[5:0]``, ``res_number[4:0]``, ``res_y[23:0]`` (Q in 23:12), ``res_restart``, ``res_h_init[15:0]``
-     - finger output strobe, one a cycle at most
+     - finger output strobe, 32 cycles after the job, one a cycle at most
    * - control, combiner
      - ``member[47:0]``, ``member_number[8][4:0]``; ``settled_valid[7:0]``, ``settled_number[8][4:0]``, ``no_fingers[7:0]``; ``resync``
      - member strobes of window ends, one number for each user; for each user the lowest ``last_n`` over its enabled fingers (valid only when all are set); users with no enabled finger
+   * - channel estimator, combiner
+     - ``token_valid``, ``token_finger[5:0]``, ``token_number[4:0]``, ``token_v[33:0]`` (Q in 33:17)
+     - weighted output strobe
    * - combiner, control
-     - ``dropped_count[3:0]``
-     - symbols dropped in this cycle
+     - ``dropped_count[4:0]``
+     - symbols dropped in this cycle, up to 16 (24 at ``LANES`` = 3) on a resynchronization
 
 Sizes
 -----

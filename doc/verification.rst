@@ -90,9 +90,14 @@ Each run has two files in tests/cases/RUN/, read by ``$readmemh``. Each line is 
      - write without waiting
      - as kind 2, but the next entry starts at once while the access goes on; used for a code write that the block holds
 
-Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. A sample word of kind 1 is held for exactly one ``clk`` cycle.
+Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. A sample word of kind 1 is held for exactly one ``clk`` cycle, and ``smp_in_data`` keeps the last word while ``smp_in_valid`` is low.
 
-``expect.mem`` holds the expected soft words in the order in which the model emits them. Words of different users are checked independently, so their order across users is free.
+- Before the first entry the testbench holds ``rst_n`` and ``cfg_rst_n`` low for 12 ``clk`` cycles and releases both. ``soft_ready`` is high until the first kind-6 entry.
+- With bit 16 of a reset entry clear, the next entry starts in the third cycle after the reset rises, the first cycle in which a word or request is taken.
+- For bit 17 the previous entry is a kind-2 write. The testbench asserts ``cfg_rst_n`` one ``cfg_clk`` cycle after raising that write's ``reg_req``, and lowers ``reg_req`` with it.
+- The 12-cycle acknowledge bound is checked for every access except code writes, kind-8 writes and accesses that overlap a core reset.
+
+``expect.mem`` holds the expected soft words in the order in which the model emits them. It lists only symbols that can be emitted. A symbol that a resynchronization is certain to close is left out, because its 4-bit number could be taken for the next word's. Words of different users are checked independently, so their order across users is free.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +116,8 @@ Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. 
 Checking rules
 ~~~~~~~~~~~~~~
 
-For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A register read with bit 40 compares ``DROPPED`` with the count so far.
+For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A register read with bit 40 compares ``DROPPED`` with the count so far. A core reset clears the gap flags and ``DROPPED``, so only skips of symbols whose window index lies after the last core reset or ``DROPPED`` write count toward such a read, and a run uses bit 40 only when no symbol has been closed by a resynchronization since then.
+
+The throughput figure counts each user's soft words over whole periods of 1750 cycles, starting half a symbol (292 cycles) before the user's first soft word, and the number of periods is the count of whole periods between the user's first and last soft words. Without the half-symbol offset a period boundary falls on a word, and the count depends on the latency jitter.
 
 A run ends with ``BENCH PASS`` only when every check passed and the watchdog did not fire.

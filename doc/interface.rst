@@ -279,7 +279,7 @@ All registers are 32 bits. Register writes land in the core a few core cycles be
    * - 0x38
      - ``CONTROL``
      - RW
-     - 0x0000_8428
+     - 0x0000_5256
      - step sizes and scales
    * - 0x39
      - ``STATUS``
@@ -337,22 +337,22 @@ Finger f belongs to user ``f / 6`` and antenna ``(f / 3) mod 2``, as path ``f mo
      - description
    * - 3:0
      - ``MU``
-     - 8
+     - 6
      - LMS step exponent, the update is divided by 2 to the power ``MU + 8``
    * - 6:4
      - ``BETA``
-     - 2
+     - 5
      - channel estimator step exponent (0 to 7)
    * - 11:8
      - ``Y_SHIFT``
-     - 4
+     - 2
      - right shift from the 24-bit finger accumulator to the 12-bit finger output is ``Y_SHIFT + 6``
    * - 15:12
      - ``SOFT_SHIFT``
-     - 8
+     - 5
      - right shift from the combined sum to the 8-bit soft value
 
-``CONTROL`` should be written while no finger is enabled. A write while fingers are running takes effect from the next finger-symbol that each unit starts, in no fixed order between fingers.
+The reset values suit samples whose wanted path reaches about a quarter of full scale per chip. With ``BETA`` at 2 the decision-directed estimates slipped phase on the model's multipath cases, and at 5 they held. ``CONTROL`` should be written while no finger is enabled. A write while fingers are running takes effect from the next finger-symbol that each unit starts, in no fixed order between fingers.
 
 .. list-table:: STATUS (write 1 to clear a flag)
    :header-rows: 1

@@ -135,10 +135,10 @@ module moab_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu         <= 4'd8;
-      beta       <= 3'd2;
-      y_shift    <= 4'd4;
-      soft_shift <= 4'd8;
+      mu         <= 4'd6;
+      beta       <= 3'd5;
+      y_shift    <= 4'd2;
+      soft_shift <= 4'd5;
     end else if (write_access && addr_control) begin
       mu         <= core_wdata[3:0];
       beta       <= core_wdata[6:4];

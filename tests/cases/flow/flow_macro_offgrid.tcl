@@ -6,4 +6,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 lassign [[lindex $macros 2] getLocation] x y
+[lindex $macros 2] setPlacementStatus PLACED
 [lindex $macros 2] setLocation [expr {$x - 1}] $y
+[lindex $macros 2] setPlacementStatus FIRM

@@ -5,4 +5,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macros $inst
   }
 }
+[lindex $macros 0] setPlacementStatus PLACED
 [lindex $macros 0] setOrient R90
+[lindex $macros 0] setPlacementStatus FIRM

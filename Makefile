@@ -1,0 +1,34 @@
+SHELL := /bin/bash
+CONFIG := signoff/moab_mud.toml
+JOBS ?= 8
+
+include model/model.mk
+include flow/flow.mk
+
+.PHONY: ci bench mutants ci-function ci-flow signoff
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j $(JOBS)
+
+ci-function:
+	python3 model/test_model.py
+	$(MAKE) --no-print-directory vectors
+	git diff --exit-code --stat -- tests/cases
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
+
+# FLOW THROUGH GLOBAL PLACEMENT
+ci-flow:
+	$(MAKE) --no-print-directory flow-gplace
+	$(MAKE) --no-print-directory flow-check floorplan-check check-cases
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/gplace.odb --out build/signoff/early -j $(JOBS)
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+# SIGN-OFF
+signoff:
+	signoff run $(CONFIG) -j $(JOBS)

@@ -1,0 +1,125 @@
+# FLOW SETTINGS
+DESIGN_JSON ?= design.json
+DESIGN_TOP ?= moab_mud
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+SYNTH_PARAMETERS ?=
+CLOCK_PERIOD_NS ?= 7.14
+CORE_UTILIZATION ?= 0.53
+CORE_ASPECT ?= 4
+FLOW_SDC ?= constraints/func.sdc
+ROUTING_LAYERS ?= Metal2-Metal5
+
+# Placement repair (resizing, electrical and hold buffers) added about this
+# much cell area on top of the scan netlist, and the core is sized for it.
+PLACE_GROWTH ?= 1.05
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
+  CORE_ASPECT FLOW_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS
+export TMPDIR := /tmp
+
+OPENROAD := openroad -exit -no_init
+FLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib $(SRAM_DIR)/lef/$(macro).lef)
+
+# CONTENT STAMPS
+# A checkout is laid anew each session, so file dates say nothing. Each stage
+# keeps a digest of its inputs, which is rewritten, and so dated, only when
+# the content changes. The stage's checkpoint depends on the digest alone.
+define digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo "$(foreach name,$(2),$(name)=$($(name)))" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: flow-synth flow-floorplan flow-grid flow-gplace flow-place flow-groute flow-clean
+
+FORCE:
+
+flow-synth: $(FLOW_BUILD)/synth.v
+flow-floorplan: $(FLOW_BUILD)/floorplan.odb
+flow-grid: $(FLOW_BUILD)/grid.odb
+flow-gplace: $(FLOW_BUILD)/gplace.odb
+flow-place: $(FLOW_BUILD)/place.odb
+flow-groute: $(FLOW_BUILD)/groute.odb
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth.digest: FORCE
+	$(call digest,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl $(FLOW_LIBS),RTL_FILES SYNTH_PARAMETERS CLOCK_PERIOD_NS)
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
+	RTL_FILES="$(RTL_FILES)" yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl > /dev/null
+	@grep -A4 "=== design hierarchy ===" -m1 $(FLOW_BUILD)/synth_stat.rpt > /dev/null
+	@awk '/Chip area for top module/ {print "synthesis:", $$0}' $(FLOW_BUILD)/synth_stat.rpt
+
+# PHYSICAL STAGES
+$(FLOW_BUILD)/floorplan.digest: $(FLOW_BUILD)/synth.v FORCE
+	$(call digest,$< flow/floorplan.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_LIBS),CORE_UTILIZATION CORE_ASPECT PLACE_GROWTH FLOW_SDC)
+
+$(FLOW_BUILD)/grid.digest: $(FLOW_BUILD)/floorplan.odb FORCE
+	$(call digest,$< flow/grid.tcl flow/load.tcl)
+
+$(FLOW_BUILD)/gplace.digest: $(FLOW_BUILD)/grid.odb FORCE
+	$(call digest,$< flow/gplace.tcl flow/load.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/gplace.odb FORCE
+	$(call digest,$< flow/place.tcl flow/load.tcl $(FLOW_SDC))
+
+$(FLOW_BUILD)/groute.digest: $(FLOW_BUILD)/place.odb FORCE
+	$(call digest,$< flow/groute.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS)
+
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.digest
+	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }
+	@test -s $@
+
+# CHECKS
+# The placed design against the constraints, the macro rules and the supply,
+# and then against the floorplan and scan targets.
+.PHONY: flow-check floorplan-check flow-ci flow-early check-cases
+
+MODE_SDC := constraints/func.sdc constraints/shift.sdc
+
+flow-check: $(FLOW_BUILD)/gplace.odb
+	@for sdc in $(MODE_SDC); do \
+	  CHECK_STAGE=gplace CHECK_SDC=$$sdc $(OPENROAD) flow/checks.tcl > $(FLOW_BUILD)/checks_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep "^FAIL\|^checks:" $(FLOW_BUILD)/checks_$$(basename $$sdc .sdc).log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+floorplan-check: $(FLOW_BUILD)/gplace.odb
+	@CHECK_STAGE=gplace $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^utilization\|^scan chains\|^check_floorplan:" $(FLOW_BUILD)/check_floorplan.log; \
+	  exit $$status
+
+flow-early: $(FLOW_BUILD)/gplace.odb
+	signoff run signoff/moab_mud.toml --early $(FLOW_BUILD)/gplace.odb
+
+flow-ci: flow-check floorplan-check flow-early
+
+# Each bad input must make its check fail with the expected message.
+CHECK_CASES := $(sort $(wildcard tests/cases/flow/*.tcl))
+
+check-cases: $(FLOW_BUILD)/gplace.odb
+	@for case in $(CHECK_CASES); do \
+	  script=flow/checks.tcl; \
+	  case $$case in */floorplan_*) script=scripts/check_floorplan.tcl;; esac; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_STAGE=gplace CHECK_SDC=constraints/func.sdc CHECK_CASE=$$case $(OPENROAD) $$script > $(FLOW_BUILD)/case.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  elif ! grep -qF -- "$$expect" $(FLOW_BUILD)/case.log; then \
+	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $(FLOW_BUILD)/case.log; exit 1; \
+	  else \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $(FLOW_BUILD)/case.log)"; \
+	  fi; \
+	done
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

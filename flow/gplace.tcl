@@ -1,0 +1,144 @@
+source [file dirname [info script]]/load.tcl
+
+set out $::env(FLOW_BUILD)
+load_checkpoint grid
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# GLOBAL PLACEMENT
+# Cells take about 40% of the free rows. A target density of 0.6 lets each
+# unit gather at its macros' pins, and leaves room for the repair buffers.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+global_placement -timing_driven -routability_driven -density 0.60
+
+# SCAN CHAINS
+# Four balanced chains on clk and one on cfg_clk, stitched by location. A
+# register's clock is traced back through clock gates to its pin.
+proc clock_root {iterm} {
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [[$driver getInst] getMaster]
+    set input [expr {[string match sg13g2_slgcp* [$cell getName]] ? "CLK" : "A"}]
+    set iterm [[$driver getInst] findITerm $input]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# A chain must not end on a register whose data comes straight from a port,
+# a tie cell or the other clock, such as a synchronizer's first stage.
+proc plain_end {flop root} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set source [[$pin getInst] getMaster]
+    if {[string match sg13g2_tie* [$source getName]]} {
+      return 0
+    }
+    if {[string match sg13g2_sdf* [$source getName]] && [clock_root [[$pin getInst] findITerm CLK]] ne $root} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set flops {clk {} cfg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $flops $root]} {
+    error "[$inst getName] is clocked from '$root'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $root [list $x $y $inst]
+}
+
+# The clk registers are cut into four columns of equal count. Each chain
+# runs south along the west half of its column and back north along the
+# east half, so both ends sit near the north pins.
+proc snake {entries} {
+  set entries [lsort -integer -index 0 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set south [lsort -integer -decreasing -index 1 [lrange $entries 0 [expr {$half - 1}]]]
+  set north [lsort -integer -index 1 [lrange $entries $half end]]
+  return [lmap entry [concat $south $north] {lindex $entry 2}]
+}
+set clk_flops [lsort -integer -index 0 [dict get $flops clk]]
+set count [llength $clk_flops]
+set chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set first [expr {$chain * $count / 4}]
+  set last [expr {($chain + 1) * $count / 4 - 1}]
+  lappend chains [snake [lrange $clk_flops $first $last]] clk
+}
+lappend chains [snake [dict get $flops cfg_clk]] cfg_clk
+
+set scan_buffer [$db findMaster sg13g2_buf_2]
+set index 0
+foreach {chain root} $chains {
+  set end [expr {[llength $chain] - 1}]
+  while {![plain_end [lindex $chain $end] $root]} {
+    incr end -1
+  }
+  set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $net
+    set q [$flop findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_q_[$flop getId]"]
+      $q connect $net
+    }
+  }
+
+  # The RTL ties each scan output low. The tie is replaced by a buffer from
+  # the last register, which also isolates the port's load.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$port getNet]
+  foreach pin [$port_net getITerms] {
+    set tie [$pin getInst]
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      error "scan_out\[$index\] is driven by [$tie getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  set buffer [odb::dbInst_create $block $scan_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 20000}]
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $index on $root: [llength $chain] registers"
+  incr index
+}
+global_connect
+
+# LEGALIZATION
+# The checkpoint is legal, so that its supply pins reach the rails for the
+# checks that stop here.
+detailed_placement
+check_placement
+
+write_db $out/gplace.odb

@@ -1,0 +1,40 @@
+source [file dirname [info script]]/load.tcl
+
+set out $::env(FLOW_BUILD)
+load_checkpoint gplace
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, in one
+# session. The clocks are still ideal, so hold here covers the SRAM inputs
+# (about 1.1 ns at the slow corner) and the sample ports' zero minimum
+# delay; the margin is kept for the skew that the tree will add.
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.10
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/place_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/place_hold_fast.rpt
+set handle [open $reports/place_summary.rpt w]
+puts $handle [format "setup_wns_slow_ns %.3f" [worst_slack -corner slow -max]]
+puts $handle [format "setup_tns_slow_ns %.3f" [total_negative_slack -corner slow -max]]
+puts $handle [format "hold_wns_fast_ns %.3f" [worst_slack -corner fast -min]]
+puts $handle [format "hold_tns_fast_ns %.3f" [total_negative_slack -corner fast -min]]
+close $handle
+
+write_db $out/place.odb

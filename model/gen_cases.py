@@ -510,9 +510,9 @@ def delay_change(lanes):
     run.until(16 * 21 + 9)
     run.write(2, fingers[2])
 
-    # changes of 2 and 30 on other users
-    for user, delta, window in ((3, 2, 24), (5, -2, 26), (6, 30, 28), (6, -30, 32)):
-        number = 6 * user + 1
+    # changes of 2 and 30 on other users, and of -2 on fingers 6 and 44
+    changes = ((19, 2, 24), (31, -2, 26), (37, 30, 28), (37, -30, 32), (6, -2, 34), (44, -2, 36))
+    for number, delta, window in changes:
         delay = fingers[number] & 0x1FF
         run.until(16 * window + rng.randrange(16))
         fingers[number] = (fingers[number] & ~0x1FF) | ((delay + delta) & 0x1FF)
@@ -765,6 +765,26 @@ def registers(lanes):
     run.reset(10, first_cycle=False)
     run.read(mm.ADDR_STATUS)
     run.ready(1)
+
+    # OVERRUN from one finger of a crowded lane
+    crowd = (2, 6, 14, 22, 26, 30)
+    run.configure(run.control, run.frontend.codes_initial(),
+                  [run.finger_value(number, 40) if number in crowd else None for number in range(mm.FINGERS)])
+    run.jump_to_slot(0)
+    run.until(run.window_end(40, 3), antenna=0)
+
+    # Lane 2 reads the crowd in slot order, so finger 30 comes sixth, at least
+    # 182 cycles after its window ends, while its next window ends after 179.
+    # The antenna-1 word of that chip is held back 40 cycles, which leaves
+    # finger 22 time to be read. The soft port stays stalled, because the
+    # model does not know the words after an overrun.
+    run.ready(0)
+    run.step(idle=4)
+    for chip in range(16):
+        run.step(idle=5 if chip < 15 else 8)
+        run.step(idle=4 if chip < 15 else 39)
+    run.chips(40)
+    run.read(mm.ADDR_STATUS)
     run.end()
     return run
 

@@ -213,10 +213,21 @@ module moab_channel_est (
   assign shifted_i = 21'(signed'(step_i) >>> step_beta);
   assign shifted_q = 21'(signed'(step_q) >>> step_beta);
 
-  assign write_valid = step_valid;
-  assign write_finger = step_finger;
-  assign write_state[20:0] = step_state[20:0] + shifted_i;
-  assign write_state[41:21] = step_state[41:21] + shifted_q;
+  // The new state is registered once more before the array write, because
+  // the write fans out to all 48 entries.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_finger <= step_finger;
+    write_state[20:0] <= step_state[20:0] + shifted_i;
+    write_state[41:21] <= step_state[41:21] + shifted_q;
+  end
 
   function automatic logic [11:0] saturate(input logic [13:0] value);
     if (value[13] && !(&value[12:11])) begin

@@ -204,8 +204,12 @@ module moab_combiner #(
   logic       fifo_full;
   logic [4:0] drops;
 
-  // The word in the rounding stage already holds its FIFO entry.
-  assign fifo_full = fifo_count == 5'(DEPTH) || (fifo_count == 5'(DEPTH - 1) && emit_valid);
+  // Words in the two output stages already hold their FIFO entries.
+  logic       round_valid;
+  logic [5:0] fifo_claimed;
+
+  assign fifo_claimed = 6'(fifo_count) + 6'(emit_valid) + 6'(round_valid);
+  assign fifo_full = fifo_claimed >= 6'(DEPTH);
 
   always_comb begin
     drops = '0;
@@ -259,6 +263,25 @@ module moab_combiner #(
 
   assign push_data = {emit_gap, emit_number, emit_user, soft_value(emit_q, soft_shift), soft_value(emit_i, soft_shift)};
 
+  // The variable shift, rounding and saturation take a cycle of their own,
+  // because soft_data must leave a flop and the shift comes from a register
+  // at the far end of the block.
+  logic [23:0] round_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+    end else begin
+      round_valid <= emit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) begin
+      round_data <= push_data;
+    end
+  end
+
   // OUTPUT FIFO
   logic [23:0] fifo [DEPTH];
   logic [3:0]  write_pointer;
@@ -270,8 +293,8 @@ module moab_combiner #(
   assign follow_data = fifo[read_pointer + 4'd1];
 
   always_ff @(posedge clk) begin
-    if (emit_valid) begin
-      fifo[write_pointer] <= push_data;
+    if (round_valid) begin
+      fifo[write_pointer] <= round_data;
     end
   end
 
@@ -284,12 +307,12 @@ module moab_combiner #(
       soft_valid <= 1'b0;
       soft_data <= '0;
     end else begin
-      write_pointer <= write_pointer + 4'(emit_valid);
+      write_pointer <= write_pointer + 4'(round_valid);
       read_pointer <= read_pointer + 4'(pop);
-      fifo_count <= fifo_count + 5'(emit_valid) - 5'(pop);
-      soft_valid <= fifo_count > 5'd1 || emit_valid || (fifo_count == 5'd1 && !pop);
+      fifo_count <= fifo_count + 5'(round_valid) - 5'(pop);
+      soft_valid <= fifo_count > 5'd1 || round_valid || (fifo_count == 5'd1 && !pop);
       if (fifo_count == 5'd0 || (fifo_count == 5'd1 && pop)) begin
-        soft_data <= push_data;
+        soft_data <= round_data;
       end else if (pop) begin
         soft_data <= follow_data;
       end

@@ -89,11 +89,12 @@ set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # CROSSINGS
-# Request and acknowledge cross in two-flop synchronizers, and address, write
-# data and read data stay stable while the handshake is open. Each crossing
-# wire is bounded to one clk period, so that qualified data settles before the
-# synchronized strobe that samples it.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# The register payload is loaded at the cfg_clk edge at which the request
+# rises, and the core uses it only once the request has passed its two-flop
+# synchronizer, at the third clk edge after that or later. Every path from
+# cfg_clk into clk is therefore bounded to two clk periods: the payload
+# settles in time, and the request itself has no tighter need.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold between them has no defined edge.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Read data and acknowledge back to cfg_clk, bounded as above.

@@ -41,6 +41,32 @@ module moab_channel_est (
     end
   end
 
+  // INPUT
+  // The result bus comes from the lanes at the other end of the block, and
+  // its finger number selects among 48 entries, so it is registered here first.
+  logic        input_valid;
+  logic [5:0]  input_finger;
+  logic [4:0]  input_number;
+  logic [23:0] input_y;
+  logic        input_restart;
+  logic [15:0] input_h_init;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= res_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_finger <= res_finger;
+    input_number <= res_number;
+    input_y <= res_y;
+    input_restart <= res_restart;
+    input_h_init <= res_h_init;
+  end
+
   // READ
   logic        read_valid;
   logic [5:0]  read_finger;
@@ -49,21 +75,21 @@ module moab_channel_est (
   logic [41:0] read_state;
   logic [41:0] restart_state;
 
-  assign restart_state = {{2{res_h_init[15]}}, res_h_init[15:8], 11'd0, {2{res_h_init[7]}}, res_h_init[7:0], 11'd0};
+  assign restart_state = {{2{input_h_init[15]}}, input_h_init[15:8], 11'd0, {2{input_h_init[7]}}, input_h_init[7:0], 11'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= res_valid;
+      read_valid <= input_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_finger <= res_finger;
-    read_number <= res_number;
-    read_y <= res_y;
-    read_state <= res_restart ? restart_state : state[res_finger];
+    read_finger <= input_finger;
+    read_number <= input_number;
+    read_y <= input_y;
+    read_state <= input_restart ? restart_state : state[input_finger];
   end
 
   // ESTIMATE

@@ -55,8 +55,37 @@ module moab_combiner #(
     end
   end
 
-  assign added_i = matched_i + 19'(signed'(token_v[16:0]));
-  assign added_q = matched_q + 19'(signed'(token_v[33:17]));
+  // The add takes the cycle after the match, because the match, the
+  // 16-way select and a 19-bit carry do not fit one cycle together. Tokens
+  // come at least 9 cycles apart (one lane slot), so an accumulator never
+  // meets a second token while its first add is pending.
+  logic [SLOTS-1:0] add_slot;
+  logic [18:0]      add_base_i;
+  logic [18:0]      add_base_q;
+  logic [33:0]      add_v;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_slot <= '0;
+    end else begin
+      add_slot <= token_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_base_i <= matched_i;
+    add_base_q <= matched_q;
+    add_v <= token_v;
+  end
+
+  assign added_i = add_base_i + 19'(signed'(add_v[16:0]));
+  assign added_q = add_base_q + 19'(signed'(add_v[33:17]));
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(token_valid && |add_slot));
+    end
+  end
 
   // MEMBERSHIP
   logic [USERS-1:0] member_any;
@@ -128,7 +157,7 @@ module moab_combiner #(
           older_open = 1'b1;
         end
       end
-      ready[a] = open[a] && owed[a] == 6'd0 && settled_ok[a] && !older_open && !member_any[a/ACCUMULATORS] && !resync;
+      ready[a] = open[a] && owed[a] == 6'd0 && !add_slot[a] && settled_ok[a] && !older_open && !member_any[a/ACCUMULATORS] && !resync;
     end
   end
 
@@ -191,7 +220,7 @@ module moab_combiner #(
       if (allocate[a]) begin
         sum_i[a] <= '0;
         sum_q[a] <= '0;
-      end else if (token_match[a]) begin
+      end else if (add_slot[a]) begin
         sum_i[a] <= added_i;
         sum_q[a] <= added_q;
       end

@@ -4,6 +4,7 @@ JOBS ?= 8
 
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci bench mutants ci-function ci-flow signoff
 

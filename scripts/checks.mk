@@ -1,0 +1,64 @@
+# SCAN SHIFT
+# The placement log beside the database reports the stitched chains. Use
+# ODB=build/flow/gplace.odb before routing.
+ODB ?= build/flow/final.odb
+SCAN_LOG ?= $(dir $(ODB))gplace.log
+SCAN_BUILD := build/scan
+SCAN_CASES := $(sort $(wildcard tests/cases/scan/*.tcl))
+scan_work = $(SCAN_BUILD)/$(subst /,_,$(patsubst build/%,%,$(basename $(1))))
+
+.PHONY: scan-shift scan-cases xcheck xcheck-cases
+
+scan-shift:
+	python3 scripts/scan_shift.py --odb $(ODB) --log $(SCAN_LOG) --work $(call scan_work,$(ODB))
+
+# Each case edits a copy of the database, and the check must fail on it
+# with the expected message.
+scan-cases:
+	@test -n "$(SCAN_CASES)" || { echo "FAIL no cases in tests/cases/scan"; exit 1; }
+	@for case in $(SCAN_CASES); do \
+	  work=$(SCAN_BUILD)/cases/$$(basename $$case .tcl); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case: no expect line"; exit 1; }; \
+	  mkdir -p $$work; \
+	  if ! SCAN_ODB=$(ODB) SCAN_CASE=$$case SCAN_COPY=$$work/case.odb \
+	      openroad -exit -no_init scripts/scan_case.tcl > $$work/case.log 2>&1; then \
+	    echo "FAIL $$case: the case could not be applied"; tail -5 $$work/case.log; exit 1; \
+	  fi; \
+	  if python3 scripts/scan_shift.py --odb $$work/case.odb --log $(SCAN_LOG) --work $$work > $$work/scan_shift.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  elif ! grep -qF -- "$$expect" $$work/scan_shift.log; then \
+	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $$work/scan_shift.log; exit 1; \
+	  else \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $$work/scan_shift.log)"; \
+	  fi; \
+	done
+
+# X CHECK AFTER RESET
+XCHECK_BUILD := build/xcheck
+XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck/*.patch))
+
+xcheck:
+	scripts/xcheck.sh . $(XCHECK_BUILD)/rtl
+
+# Each case patches a copy of the RTL, and the check must fail on it with
+# the expected message.
+xcheck-cases:
+	@test -n "$(XCHECK_CASES)" || { echo "FAIL no cases in tests/cases/xcheck"; exit 1; }
+	@for case in $(XCHECK_CASES); do \
+	  work=$(XCHECK_BUILD)/cases/$$(basename $$case .patch); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "FAIL $$case: no expect line"; exit 1; }; \
+	  rm -rf $$work; mkdir -p $$work/source; \
+	  cp -r design.json rtl $$work/source; \
+	  if ! patch -s -p1 -d $$work/source < $$case > $$work/patch.log 2>&1; then \
+	    echo "FAIL $$case: the patch does not apply"; cat $$work/patch.log; exit 1; \
+	  fi; \
+	  if scripts/xcheck.sh $$work/source $$work > $$work/xcheck_report.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  elif ! grep -qF -- "$$expect" $$work/xcheck_report.log; then \
+	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $$work/xcheck_report.log; exit 1; \
+	  else \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $$work/xcheck_report.log)"; \
+	  fi; \
+	done

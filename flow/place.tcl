@@ -10,12 +10,11 @@ estimate_parasitics -placement
 repair_design
 
 # TIMING REPAIR
-# Setup is repaired at the slow corner and hold at the fast one, in one
-# session. The clocks are still ideal, so hold here covers the SRAM inputs
-# (about 1.1 ns at the slow corner) and the sample ports' zero minimum
-# delay; the margin is kept for the skew that the tree will add.
+# Setup is repaired at the slow corner. Hold waits for the clock tree: with
+# ideal clocks its only misses are the SRAM inputs and the sample ports, and
+# on a trial placement the hold pass also threaded a 40-buffer chain into a
+# setup-critical soft-value path (-1.10 ns after it, -0.20 ns before).
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.10
 
 # LEGALIZATION
 detailed_placement

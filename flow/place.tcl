@@ -19,6 +19,14 @@ repair_timing -setup -setup_margin 0.05
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# Rebuffering in the first pass can leave long buffer chains that look free
+# until legalization spreads them (a 40-buffer chain went from met to
+# -1.10 ns on a trial placement). A second pass may only remove buffers,
+# size and swap pins, which took that placement to -0.17 ns.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
+detailed_placement
 check_placement -verbose
 
 # REPORTS

@@ -297,7 +297,48 @@ Sizes
 Cell count and lane count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane count is the sizing parameter. The trial synthesis counts of both settings, and the choice, are recorded in runs/ (Trial synthesis).
+The lane count is the sizing parameter, and it is set to 4. The plan estimated 31,000 cells with about 5,200 flip-flops. The trial synthesis gave 86,475 logic cells (buffers and ties aside) and 11,272 flip-flops at 4 lanes, and 80,694 and 11,109 at 3 lanes, so neither setting is near the estimate, and the planned size is corrected to 86,000 logic cells. We keep 4 lanes because at 3 a window can wait 584 cycles, longer than a finger's 583-cycle window period, and table writes then take effect a window late in the worst case. The counts and the reasoning are in runs/ (Trial synthesis and the lane count).
+
+.. list-table:: Flip-flops by unit at 4 lanes
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - main holders
+   * - control
+     - 3,406
+     - finger table (48 x 26 bits), active entries, window state, codes
+   * - four lanes and correlators
+     - 3,501
+     - window buffers (4 x 256), multiplier and update pipelines
+   * - channel estimator
+     - 2,578
+     - state array (48 x 42 bits)
+   * - combiner
+     - 1,298
+     - 16 accumulators, output FIFO (16 x 24 bits)
+   * - input stage, sample store, crossing
+     - 485
+     - port register, write buffers, bank data registers
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78 um)
+     - 197,958
+   * - four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um)
+     - 385,066
+   * - standard cells after buffer removal, with scan flip-flops
+     - 1,457,000
+   * - core at 53% utilization, with 5% allowed for placement repair
+     - 3,986,000
+
+Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is about 991 x 4022 um, against the plan's 780 x 3110 um. The west channel beside the weight macros is then 278 um wide after the 10 um halo, where the plan had 55 to 90 um, so the channel no longer limits the vertical traffic.
 
 Timing budget at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,3 +347,24 @@ Timing budget at the slow corner
 - The SRAM read (clock to ``DOUT``) takes 5.0 to 5.6 ns, so every output bit goes straight into a flop by the macro's pins.
 - Port paths have 7.14 - 3.6 - 0.25 = 3.29 ns inside the block. The sample register sits by the west pins.
 - The lane's loop is the accumulator (one cycle). The multiplier may have two stages, because the turnaround from the last filter product to the first update product is at most 4 cycles. The update after the multiplier has no loop and may be pipelined.
+
+Floorplan
+---------
+
+The block is a tall strip, 4:1, and every macro sits flush with the east core edge in the kit's poly direction (R0 or MX). From north to south:
+
+- the control band under the north pins (register port, clocks, resets and scan),
+- antenna 0's banks as a face-to-face pair (R0 over MX),
+- the input band, which holds the sample register and the write buffers and reaches the east edge,
+- antenna 1's banks as a pair,
+- the window band,
+- weight macros 0 and 1 as a pair with lanes 0 and 1 in the band between them,
+- a band between the pairs,
+- weight macros 2 and 3 with lanes 2 and 3,
+- the back end (channel estimator, combiner, FIFO) along the south edge.
+
+The sample pins sit in the input band on Metal3. Each ``smp_out`` pin leaves the east edge at exactly the height of its ``smp_in`` pin, so two abutted instances meet pin to pin, and the sample register between them is placed by the west pins. The soft port is on the south edge and the register port, clocks and scan pins on the north edge.
+
+Rows stop 10 um short of every macro. The west channel beside the weight macros carries the vertical traffic (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4, and east-west wires cross the macros on Metal5.
+
+The power grid has Metal1 rails, Metal5 horizontal straps that also cross the macros (whose supply pins are vertical Metal4 stripes), and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.

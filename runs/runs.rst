@@ -1,0 +1,44 @@
+Runs
+====
+
+Every run that decided something, newest last. Setup figures are at the slow corner (1.08 V, 125 C, 5% derate, 0.25 ns uncertainty) and hold at the fast corner. Area is the standard-cell area after the stage, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+     - record
+   * - trial synthesis
+     - synthesis, both lane counts
+     -
+     -
+     -
+     -
+     -
+     - 1,480,386
+     - trial_synthesis.rst
+   * - place 1
+     - placement, electrical repair
+     - -2.233
+     - -1147.7
+     - not run
+     -
+     -
+     - 1,474,938 (floorplan)
+     - place_trial.rst
+   * - place 2
+     - global placement
+     - -1.590
+     - -519.5
+     - not run
+     -
+     -
+     - 1,456,831 (floorplan)
+     - place_trial.rst

@@ -43,7 +43,39 @@ With fast carries the worst global-placement paths were all in RTL that did too 
 Place 5 after repair
 --------------------
 
-PLACE5_TEXT
+Setup repair after the register stages started from -1.208 ns (TNS -58.3 ns, 325 endpoints) and ended at -0.202 ns. Legalization then gave -1.099 ns, on one path from the combiner's output stage::
+
+    -1.099 u_combiner/_19111_/D   (round_data[0])
+     1    0.005    0.046    0.124    4.546 ^ u_combiner/rebuffer49313/X (sg13g2_buf_1)
+     ...  40 sg13g2_buf_1 in series, 4.8 ns
+
+The first pass had isolated loads behind rebuffers step by step, and the chain looked free until legalization spread it. A second pass limited to removing buffers, sizing and pin swaps removed 16 buffers and sized 40 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS (ns)
+     - TNS (ns)
+     - violating endpoints
+   * - global placement
+     - -1.208
+     - -58.3
+     - 325
+   * - first setup pass
+     - -0.202
+     - -0.2
+     - 2
+   * - legalization
+     - -1.099
+     - -2.96
+     - 15
+   * - second pass and legalization
+     - -0.168
+     - -0.21
+     - 3
+
+The worst paths left are the combiner's output stage (-0.168 ns), inside 5% of the period (0.36 ns). Hold at the fast corner with ideal clocks is -0.257 ns (TNS -23.0 ns), all on SRAM inputs and sample-port paths, and is repaired after the clock tree. Standard-cell area after placement is 1,555,993 um2 in 105,983 cells, and utilization is 53.4% (cells and macros over the 4,009,383 um2 core).
 
 The hold pass of the first place 5 run is why flow/place.tcl no longer repairs hold. Setup repair ended at -0.202 ns, and after the hold pass and legalization the design stood at -1.099 ns on a single soft-value path, into which the hold repair had threaded a chain of 40 ``sg13g2_buf_1`` cells (hold slack on that path afterwards: 2.37 ns). With ideal clocks hold only concerns the SRAM inputs and the sample ports, and the clock tree stage repairs it with the real clock arrivals.
 

@@ -42,3 +42,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      - 1,456,831 (floorplan)
      - place_trial.rst
+   * - place 5
+     - placement with repair
+     - -0.168
+     - -0.21
+     - -0.257 (ideal clocks)
+     -
+     -
+     - 1,555,993
+     - place_trial.rst

@@ -75,7 +75,7 @@ The first pass had isolated loads behind rebuffers step by step, and the chain l
      - -0.21
      - 3
 
-The worst paths left are the combiner's output stage (-0.168 ns), inside 5% of the period (0.36 ns). Hold at the fast corner with ideal clocks is -0.257 ns (TNS -23.0 ns), all on SRAM inputs and sample-port paths, and is repaired after the clock tree. Standard-cell area after placement is 1,555,993 um2 in 105,983 cells, and utilization is 53.4% (cells and macros over the 4,009,383 um2 core).
+The worst paths left are the combiner's output stage (-0.168 ns), inside 5% of the period (0.36 ns). Hold at the fast corner with ideal clocks is -0.257 ns (TNS -23.0 ns), all 270 endpoints on SRAM inputs, and is repaired after the clock tree. Standard-cell area after placement is 1,555,993 um2 in 105,983 cells, and utilization is 53.4% (cells and macros over the 4,009,383 um2 core).
 
 The hold pass of the first place 5 run is why flow/place.tcl no longer repairs hold. Setup repair ended at -0.202 ns, and after the hold pass and legalization the design stood at -1.099 ns on a single soft-value path, into which the hold repair had threaded a chain of 40 ``sg13g2_buf_1`` cells (hold slack on that path afterwards: 2.37 ns). With ideal clocks hold only concerns the SRAM inputs and the sample ports, and the clock tree stage repairs it with the real clock arrivals.
 

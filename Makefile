@@ -6,7 +6,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci bench mutants ci-function ci-flow signoff
+.PHONY: ci bench mutants ci-function ci-flow signoff placement-image
 
 # FUNCTION
 bench:
@@ -33,3 +33,11 @@ ci:
 # SIGN-OFF
 signoff:
 	signoff run $(CONFIG) -j $(JOBS)
+
+# PICTURES
+# The placement picture colours each unit, with the macros in dark grey.
+PLACEMENT_ODB ?= $(FLOW_BUILD)/place.odb
+
+placement-image: $(PLACEMENT_ODB)
+	PLACEMENT_ODB=$(PLACEMENT_ODB) PLACEMENT_PNG=$(CURDIR)/runs/placement.png PLACEMENT_SCALE=0.2 \
+	  openroad -python -exit -no_init scripts/placement_image.py

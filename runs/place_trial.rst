@@ -79,4 +79,6 @@ The worst paths left are the combiner's output stage (-0.168 ns), inside 5% of t
 
 The hold pass of the first place 5 run is why flow/place.tcl no longer repairs hold. Setup repair ended at -0.202 ns, and after the hold pass and legalization the design stood at -1.099 ns on a single soft-value path, into which the hold repair had threaded a chain of 40 ``sg13g2_buf_1`` cells (hold slack on that path afterwards: 2.37 ns). With ideal clocks hold only concerns the SRAM inputs and the sample ports, and the clock tree stage repairs it with the real clock arrivals.
 
+The placement picture (runs/placement.png, ``make placement-image``) shows that the placer does not keep the units in their planned bands. The control unit fills the north third beside the sample banks, as planned, but the channel estimator and most of the combiner sit between the two weight pairs, and the lanes spread south into the back-end band. The registers behind one gate then span up to 2,400 um of height, which the clock tree has to balance (runs/clock_tree_trials.rst). Region constraints per band are the next floorplan step.
+
 Not checked here: hold with propagated clocks, IR drop, and the west channel's track use (global route, below).

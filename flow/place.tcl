@@ -6,8 +6,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ELECTRICAL REPAIR
+# Both modes hold scan_en and test_mode by case analysis, and the repair
+# skips constant nets, which would leave scan_en driving every scan flop
+# (11,489 pins against a fanout limit of 8). The case analysis is lifted
+# while the buffer trees are built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING REPAIR
 # Setup is repaired at the slow corner. Hold waits for the clock tree: with

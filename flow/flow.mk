@@ -2,12 +2,13 @@
 DESIGN_JSON ?= design.json
 DESIGN_TOP ?= moab_mud
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 SYNTH_PARAMETERS ?=
 CLOCK_PERIOD_NS ?= 7.14
 CORE_UTILIZATION ?= 0.53
 CORE_ASPECT ?= 4
 FLOW_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 ROUTING_LAYERS ?= Metal2-Metal5
 
 # Placement repair (resizing, electrical and hold buffers) added about this
@@ -21,7 +22,7 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
-  CORE_ASPECT FLOW_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS
+  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init
@@ -40,7 +41,8 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-grid flow-gplace flow-place flow-groute flow-clean
+.PHONY: flow-synth flow-floorplan flow-grid flow-gplace flow-place flow-groute flow-cts flow-route \
+  flow-final layout flow-clean
 
 FORCE:
 
@@ -50,6 +52,9 @@ flow-grid: $(FLOW_BUILD)/grid.odb
 flow-gplace: $(FLOW_BUILD)/gplace.odb
 flow-place: $(FLOW_BUILD)/place.odb
 flow-groute: $(FLOW_BUILD)/groute.odb
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-route: $(FLOW_BUILD)/route.odb
+flow-final: $(FLOW_BUILD)/final.odb
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth.digest: FORCE
@@ -75,6 +80,25 @@ $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/gplace.odb FORCE
 
 $(FLOW_BUILD)/groute.digest: $(FLOW_BUILD)/place.odb FORCE
 	$(call digest,$< flow/groute.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS)
+
+$(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
+	$(call digest,$< flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC)
+
+$(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/cts.odb FORCE
+	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/route.odb FORCE
+	$(call digest,$< flow/finish.tcl flow/load.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
+
+# The last stage also writes the netlist, the GDS and the picture, from a
+# script of its own name.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
+	$(OPENROAD) flow/finish.tcl > $(FLOW_BUILD)/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/final.log; exit 1; }
+	@test -s $@ && test -s $(FLOW_BUILD)/final.v && test -s $(FLOW_BUILD)/final.gds
+
+# The README's picture is kept in runs/.
+layout: $(FLOW_BUILD)/final.odb
+	cp $(FLOW_BUILD)/layout.png runs/layout.png
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.digest
 	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }
@@ -105,7 +129,7 @@ flow-early: $(FLOW_BUILD)/gplace.odb
 flow-ci: flow-check floorplan-check flow-early
 
 # Each bad input must make its check fail with the expected message.
-CHECK_CASES := $(sort $(wildcard tests/cases/flow/*.tcl))
+CHECK_CASES := $(filter-out tests/cases/flow/clock_%,$(sort $(wildcard tests/cases/flow/*.tcl)))
 
 check-cases: $(FLOW_BUILD)/gplace.odb
 	@for case in $(CHECK_CASES); do \
@@ -113,6 +137,34 @@ check-cases: $(FLOW_BUILD)/gplace.odb
 	  case $$case in */floorplan_*) script=scripts/check_floorplan.tcl;; esac; \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  if CHECK_STAGE=gplace CHECK_SDC=constraints/func.sdc CHECK_CASE=$$case $(OPENROAD) $$script > $(FLOW_BUILD)/case.log 2>&1; then \
+	    echo "FAIL $$case: the check passed"; exit 1; \
+	  elif ! grep -qF -- "$$expect" $(FLOW_BUILD)/case.log; then \
+	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $(FLOW_BUILD)/case.log; exit 1; \
+	  else \
+	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $(FLOW_BUILD)/case.log)"; \
+	  fi; \
+	done
+
+# CLOCK TREE
+# Insertion, skew and the sample port registers' spread, one corner a
+# session. A run counts as passed only on the report's own last line.
+.PHONY: clock-report clock-cases
+
+CLOCK_STAGE ?= final
+CLOCK_CASES := $(sort $(wildcard tests/cases/flow/clock_*.tcl))
+
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@failed=0; for corner in slow fast; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_$$corner.log 2>&1; \
+	  status=$$?; grep "^clock report\|^clk\|^cfg_clk\|^ports\|^FAIL\|^clock_report:" $(FLOW_BUILD)/clock_$$corner.log; \
+	  test $$status -eq 0 && grep -q "^clock_report: passed" $(FLOW_BUILD)/clock_$$corner.log || failed=1; \
+	done; exit $$failed
+
+clock-cases: $(FLOW_BUILD)/cts.odb
+	@for case in $(CLOCK_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CLOCK_STAGE=cts CLOCK_CORNER=slow CLOCK_CASE=$$case $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/case.log 2>&1 \
+	      && grep -q "^clock_report: passed" $(FLOW_BUILD)/case.log; then \
 	    echo "FAIL $$case: the check passed"; exit 1; \
 	  elif ! grep -qF -- "$$expect" $(FLOW_BUILD)/case.log; then \
 	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $(FLOW_BUILD)/case.log; exit 1; \

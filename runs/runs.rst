@@ -51,3 +51,39 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      - 1,555,993
      - place_trial.rst
+   * - clock tree trials
+     - clock tree alone, on an earlier global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_trials.rst
+   * - clock tree 1
+     - setup and hold repair, stopped before its checkpoint
+     - -1.500 (in session)
+     - -564.9 (in session)
+     - met but one endpoint
+     -
+     -
+     -
+     - cts_1.rst
+   * - clock tree 2
+     - clock tree with repair, on place 2
+     - -1.971
+     - -480.2
+     - -0.049 (shift 0.004)
+     -
+     -
+     - 1,675,450
+     - cts_2.rst
+   * - route 1
+     - global route on clock tree 2, stopped
+     - -1.971 (clock tree)
+     - -480.2 (clock tree)
+     - -0.049 (clock tree)
+     - 6,555 (5 extra iterations)
+     - not run
+     - 1,675,450
+     - route_1.rst

@@ -1,0 +1,444 @@
+source [file dirname [info script]]/load.tcl
+
+set out $::env(FLOW_BUILD)
+load_checkpoint place
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width 480
+set row_height 3780
+
+proc on_site {value origin pitch} {
+  expr {$origin + $pitch * round(double($value - $origin) / $pitch)}
+}
+
+# BANDS
+# The logic bands are the gaps between the stacked macros, found from the
+# macros themselves, north to south.
+set edges [list [$core yMax]]
+foreach entry [lsort -integer -decreasing -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  list [[$inst getBBox] yMax] [[$inst getBBox] yMin]
+}]] {
+  lappend edges {*}$entry
+}
+lappend edges [$core yMin]
+set bands {}
+foreach {top bottom} $edges {
+  if {$top - $bottom < $row_height} continue
+  lappend bands [on_site [expr {($top + $bottom) / 2}] [$core yMin] $row_height]
+}
+puts "clock bands: [llength $bands] at [lmap y $bands {expr {$y / $dbu}}] um"
+
+proc nearest_band {inst} {
+  global bands
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  for {set index 1} {$index < [llength $bands]} {incr index} {
+    if {abs($y - [lindex $bands $index]) < abs($y - [lindex $bands $nearest])} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+# GATE CLONES
+# The placer spreads some gated units over 2 mm of height (a correlator
+# reaches from the back end to the window band), and one gate would need a
+# tree that long. Each gate is copied into every further band that holds its
+# registers, with the same enable and test enable, and the copy drives that
+# band's registers only.
+set clk_net [[$block findBTerm clk] getNet]
+set gated_nets {}
+set clones 0
+foreach gate [$clk_net getITerms] {
+  set gate [$gate getInst]
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set by_band {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend by_band [nearest_band [$iterm getInst]] $iterm
+  }
+  set main [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band pins} $by_band {llength $pins}]] 0]
+  lappend gated_nets $gated
+  dict for {band pins} $by_band {
+    if {$band == $main} continue
+    set name "[$gate getName]_band$band"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block "[$gated getName]_band$band"]
+    $net setSigType CLOCK
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    $copy setLocation [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] \
+      [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
+    $copy setPlacementStatus PLACED
+    lappend gated_nets $net
+    incr clones
+  }
+}
+
+# GATE DRIVERS
+# The gate cell is weak. Driving the SRAM clock pins and the first tree
+# buffers, it took 0.9 ns at the slow corner with a slew of 0.7 ns, so each
+# gate gets a strong buffer beside it, and the tree is built below that.
+set driver [$db findMaster sg13g2_buf_16]
+foreach net $gated_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate $iterm
+    }
+  }
+  set inst [$gate getInst]
+  set buffer [odb::dbInst_create $block $driver "[$inst getName]_driver"]
+  set output [odb::dbNet_create $block "[$net getName]_gate"]
+  $output setSigType CLOCK
+  $gate disconnect
+  $gate connect $output
+  [$buffer findITerm A] connect $output
+  [$buffer findITerm X] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "clock gates: [llength $gated_nets] gated nets, $clones of them on copies"
+
+# CLOCK SINKS
+# Every load of the clk port goes to a tap of the band nearest in height,
+# registers and SRAMs to one tap, clock gates to another.
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  set kind [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "gate" : "flop"}]
+  dict lappend sinks "$kind [nearest_band $inst]" $iterm
+}
+
+# TRUNK PLACES
+# The trunk runs 12 um inside the west core edge, clear of the macros.
+# Legalization then turns each buffer to its row.
+set trunk_x [on_site [expr {[$core xMin] + 12 * $dbu}] [$core xMin] $site_width]
+set trunk_buffer [$db findMaster sg13g2_buf_16]
+set buffer_count 0
+set trunk_nets {}
+set taken {}
+
+# Buffers that would share a place step east by 20 sites.
+proc free_place {x y} {
+  global taken site_width
+  while {[dict exists $taken "$x $y"]} {
+    incr x [expr {20 * $site_width}]
+  }
+  dict set taken "$x $y" 1
+  return $x
+}
+
+proc trunk_buffer {x y input} {
+  global block trunk_buffer buffer_count trunk_nets
+  set x [free_place $x $y]
+  set inst [odb::dbInst_create $block $trunk_buffer "clock_trunk_$buffer_count"]
+  set net [odb::dbNet_create $block "clock_trunk_$buffer_count"]
+  incr buffer_count
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend trunk_nets $net
+  return $net
+}
+
+# Each node of the trunk sits halfway between its two halves, so both see the
+# same wire and every band is the same number of buffers from the root. A
+# node drives the taps of up to five bands itself.
+set group 5
+proc trunk_node {indexes depth} {
+  global bands
+  if {$depth == 0} {
+    set ys [lmap index $indexes {lindex $bands $index}]
+    return [list [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] $indexes]
+  }
+  set half [expr {([llength $indexes] + 1) / 2}]
+  set children {}
+  foreach part [list [lrange $indexes 0 [expr {$half - 1}]] [lrange $indexes $half end]] {
+    lappend children [trunk_node $part [expr {$depth - 1}]]
+  }
+  set ys [lmap child $children {lindex $child 0}]
+  return [list [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}] $children $depth]
+}
+
+set depth [expr {int(ceil(log(ceil([llength $bands] / double($group))) / log(2)))}]
+set indexes {}
+for {set index 0} {$index < [llength $bands]} {incr index} {
+  lappend indexes $index
+}
+set tree [trunk_node $indexes $depth]
+
+proc build_node {node input} {
+  global row_height trunk_x core
+  lassign $node y children depth
+  set net [trunk_buffer $trunk_x [on_site $y [$core yMin] $row_height] $input]
+  if {$depth eq ""} {
+    return [lmap band $children {list $band $net $input}]
+  }
+  set leaves {}
+  foreach child $children {
+    lappend leaves {*}[build_node $child $net]
+  }
+  return $leaves
+}
+
+# FEED
+# Repeaters about every 1000 um carry the pin down to the root of the trunk,
+# which sits halfway between the outermost bands.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [on_site [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core xMin] $site_width]
+set root_y [lindex $tree 0]
+set feed_top [on_site [expr {[$core yMax] - $row_height}] [$core yMin] $row_height]
+set feed_length [expr {double($feed_top - $root_y) / $dbu}]
+set repeaters [expr {max(1, int(ceil($feed_length / 1000.0)))}]
+set net $clk_net
+for {set index 0} {$index < $repeaters} {incr index} {
+  set y [on_site [expr {$feed_top - ($feed_top - $root_y) * $index / $repeaters}] [$core yMin] $row_height]
+  set x [expr {$index == 0 ? max($pin_x, $trunk_x) : $trunk_x}]
+  set net [trunk_buffer $x $y $net]
+}
+set feed_net $net
+set leaves [build_node $tree $feed_net]
+
+# TAPS
+# Each band's register tap hangs on its trunk node and joins the tree
+# builder's list. Clock gates share taps of eight, in order of height and
+# placed at their mean height, which no tree is built on. Gate taps hang one
+# trunk level above the register taps, since a gate and its driver cost
+# about as much as that level and the first levels of a register tree.
+set tap_buffer [$db findMaster sg13g2_buf_16]
+set tap_nets {}
+set node_gates {}
+
+proc tap {name trunk_net y pins} {
+  global block tap_buffer trunk_x dbu
+  set inst [odb::dbInst_create $block $tap_buffer $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $trunk_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [free_place $trunk_x $y] $y
+  $inst setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "tap %-16s %5d sinks at %7.1f um" $name [llength $pins] [expr {double($y) / $dbu}]]
+  return $net
+}
+
+foreach leaf $leaves {
+  lassign $leaf band trunk_net parent_net
+  if {[dict exists $sinks "gate $band"]} {
+    dict lappend node_gates $parent_net {*}[dict get $sinks "gate $band"]
+  }
+  if {![dict exists $sinks "flop $band"]} continue
+  set y [on_site [lindex $bands $band] [$core yMin] $row_height]
+  lappend tap_nets [tap "clock_tap_$band" $trunk_net $y [dict get $sinks "flop $band"]]
+}
+set index 0
+dict for {trunk_net pins} $node_gates {
+  set pins [lsort -command {apply {{a b} {
+    expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}
+  }}} $pins]
+  for {set first 0} {$first < [llength $pins]} {incr first 8} {
+    set chunk [lrange $pins $first [expr {$first + 7}]]
+    set ys [lmap iterm $chunk {[[$iterm getInst] getBBox] yMin}]
+    set y [on_site [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}] [$core yMin] $row_height]
+    tap "clock_tap_gates_$index" $trunk_net $y $chunk
+    incr index
+  }
+}
+foreach net $trunk_nets {
+  if {[llength [$net getITerms]] > 9} {
+    error "[$net getName] drives [expr {[llength [$net getITerms]] - 1}] taps, above the fanout limit of 8"
+  }
+}
+puts "clock trunk: $buffer_count buffers, [expr {$depth + 1}] levels below a feed of $repeaters"
+
+# WIDE RULE
+# Trunk nets are drawn at twice the width and spacing, which halves their
+# resistance and their coupling to the signals beside them.
+create_ndr -name clock_trunk \
+  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
+  -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# TREES
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold 8
+# sinks at most. Branches get a buffer every 300 um, since on this kit a
+# buffer costs as much delay as a few hundred um of wire. The trunk's own
+# rule is the only non-default one, because repair after the tree stops on
+# rules of the tree builder's (ODB-0445). Dummy loads are left out, since
+# they serve no function. The net names go over as plain text, because a Tcl
+# list braces the escaped names and the builder then misses them.
+set clock_nets [concat $tap_nets $gated_nets [list [[$block findBTerm cfg_clk] getNet]]]
+clock_tree_synthesis \
+  -clk_nets [join [lmap net $clock_nets {$net getName}]] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 300 \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $out/reports
+file mkdir $reports
+report_clock_skew > $reports/cts_skew_built.rpt
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints take from the built tree once the flag is set.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# BALANCE
+# The tree builder balances each listed net on its own, and the gated
+# branches come out 0.5 to 1 ns later than the register taps. The pass
+# follows the electrical repair, which splits long trunk nets. Each register
+# tap and each gate is padded with buffers in front of its input until its
+# latest sink meets the latest of all, in three rounds at the slow corner.
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf* $master]} {
+      lappend found {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {![string match sg13g2_slgcp* $master]} {
+      lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+set roots {}
+foreach net $tap_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend roots [$iterm getInst] A X
+    }
+  }
+}
+foreach net $gated_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set gate [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  lappend roots $gate CLK GCLK
+}
+
+set pad_buffer [$db findMaster sg13g2_buf_4]
+set pad_delay 0.14
+set pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set lates {}
+  foreach {inst input output} $roots {
+    set late 0.0
+    foreach pin [tree_sinks [[$inst findITerm $output] getNet]] {
+      set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+    lappend lates $late
+  }
+  set target [tcl::mathfunc::max {*}$lates]
+  foreach {inst input output} $roots late $lates {
+    set count [expr {int(($target - $late) / $pad_delay)}]
+    if {$count < 1} continue
+    set pin [$inst findITerm $input]
+    set net [$pin getNet]
+    $pin disconnect
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set pad [odb::dbInst_create $block $pad_buffer "clock_pad_$pads"]
+      set next [odb::dbNet_create $block "clock_pad_$pads"]
+      $next setSigType CLOCK
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $next
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net $next
+      incr pads
+    }
+    $pin connect $net
+  }
+  estimate_parasitics -placement
+  puts [format "clock balance round %d: latest sink %.3f ns, %d pad buffers in all" $round $target $pads]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.rpt
+report_clock_skew > $reports/cts_skew_balanced.rpt
+
+# TIMING REPAIR
+# The setup misses left after placement are logic depth in the combiner and
+# the estimator, which sizing at this stage does not reach, so the setup pass
+# is bounded in iterations.
+repair_timing -setup -setup_margin 0.05 -max_iterations 600
+repair_timing -hold -hold_margin 0.05
+
+# SHIFT HOLD
+# Scan shift has paths of its own (every SCD input), so its hold is repaired
+# in a second pass with the shift constraints, and function is read again.
+foreach sdc $::env(SHIFT_SDC) {
+  read_sdc $sdc
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+foreach sdc $::env(FLOW_SDC) {
+  read_sdc $sdc
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $out/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/cts_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout input_pins} -digits 3 > $reports/cts_hold_fast.rpt
+set handle [open $reports/cts_summary.rpt w]
+puts $handle [format "setup_wns_slow_ns %.3f" [worst_slack -corner slow -max]]
+puts $handle [format "setup_tns_slow_ns %.3f" [total_negative_slack -corner slow -max]]
+puts $handle [format "hold_wns_fast_ns %.3f" [worst_slack -corner fast -min]]
+puts $handle [format "hold_tns_fast_ns %.3f" [total_negative_slack -corner fast -min]]
+close $handle

@@ -368,3 +368,16 @@ The sample pins sit in the input band on Metal3. Each ``smp_out`` pin leaves the
 Rows stop 10 um short of every macro. The west channel beside the weight macros carries the vertical traffic (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4, and east-west wires cross the macros on Metal5.
 
 The power grid has Metal1 rails, Metal5 horizontal straps that also cross the macros (whose supply pins are vertical Metal4 stripes), and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the north edge above the west channel. The tree is built by flow/cts.tcl from the floorplan, not left to the tree builder's defaults:
+
+- A trunk runs down the west channel on a rule of double width and spacing. Two feed repeaters reach one node that splits the bands into a northern and a southern half, and each half's node drives the taps of its bands.
+- Each band has its own register tap. The tree builder then builds each tap net and each gated net with at most 8 sinks a buffer, as the kit's fanout limit requires, and with no dummy loads.
+- A clock gate whose registers lie in several bands is copied into each of them, and each gate drives its branch through a buffer beside it, because the gate cell alone is slow (0.9 ns into the SRAM clock pins).
+- A balancing pass after the tree puts buffers in front of the early taps and gates until their latest sinks meet.
+- SRAM clock pins are sinks like the registers and count in the skew. The 37 sample-port registers sit in the input band under one tap, so the west and east port registers are clocked together.
+
+The targets are an insertion delay of at most 2.7 ns, a skew of at most 0.6 ns over registers and SRAM clock pins, and a spread of at most 0.5 ns over the sample-port registers, at the slow and the fast corner. scripts/clock_report.tcl measures them, one corner a session, and fails above them. The figures of each tree are in runs/.

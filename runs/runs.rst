@@ -87,3 +87,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - not run
      - 1,675,450
      - route_1.rst
+   * - global route 1
+     - global route of place 5, no clock tree
+     - not meaningful
+     -
+     -
+     - 10,348
+     -
+     - 1,555,993
+     - groute_place.rst

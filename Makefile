@@ -31,8 +31,16 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 # SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+# The layout is rebuilt from the checkout, then the sign-off command and the
+# project's own checks run; every one of them runs even if an earlier fails.
+signoff: $(FLOW_BUILD)/final.odb
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift ODB=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	exit $$status
 
 # PICTURES
 # The placement picture colours each unit, with the macros in dark grey.

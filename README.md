@@ -22,18 +22,21 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 | cells | about 31,000 (estimate) | 86,204 logic cells at synthesis, 105,983 placed cells | runs/trial_synthesis.rst |
 | utilization | 53% at RTL freeze | 53.4% at placement | runs/place_trial.rst, place 5 |
 | outline | 4:1 | 1012 x 4048 um die (3.999:1) | runs/place_trial.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns | not met in the tree trials (3.1 ns, 1.6 ns) | runs/clock_tree_trials.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns | slow corner 3.914, 0.765, 0.038 ns (missed); fast corner 2.345, 0.476, 0.039 ns (met), on the clock tree of place 2 | runs/cts_2.rst |
+| global route | no overflow | 10,348 overflow on place 5, over the weight macros | runs/groute_place.rst |
 | static IR drop | 3% per rail | not run | |
 | abutted timing from the Liberty views | setup and hold met | not run | |
 
 ## Status
 
-The RTL, the reference model, the testbench with mutants and coverage, the constraints and the flow through placement are in place, and the placed design is within 5% of the period at the slow corner. The design is not signed off: the clock tree, routing, GDS and the full `signoff` run are still open, as are the hand-off views (LEF, Liberty at three corners, abutment timing).
+The RTL, the reference model, the testbench with mutants and coverage, the constraints and the flow through placement are in place, and the placed design is within 5% of the period at the slow corner. The clock tree, routing and finishing stages exist, but the design does not route yet: global route overflows over the weight macros, because the placer spreads the estimator, combiner and lanes across the bands (runs/groute_place.rst). The design is not signed off, and the GDS, the full `signoff` run, RTL freeze and the hand-off views (LEF, Liberty at three corners, abutment timing) are open.
 
 The cell count is about 2.8 times the planned 31,000. Both lane counts were synthesized (86,475 logic cells at 4 lanes, 80,694 at 3), neither is near the estimate, and the lane count stays at the planned 4 (runs/trial_synthesis.rst). Open items and known weaknesses:
 
 - Mutant survivors 12, 21, 27, 95, 103 and 109 are listed with their reasons in runs/mutants.rst. Mutant 27 is a real miss of the testbench.
-- The clock tree does not yet meet the insertion, skew and port-spread targets.
+- The clock tree misses insertion and skew at the slow corner. Most of it is gated trees that span several bands, which the same band regions would cure.
+- Holding each unit in its band with placement regions did not converge in the placer on a first trial (runs/regions_trial.rst).
+- `make ci` took 23 minutes on a 15-core machine, above the 20 aimed at, most of it global placement.
 - At 3 lanes a window can wait longer than one window period, so finger-table writes can take effect a window late. The vectors are generated for 4 lanes only.
 
 ## Tools and commands
@@ -46,4 +49,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-groute` | the flow through placement or global route (build/flow/) |
-| `make signoff` | every check of `signoff` on the built layout |
+| `make flow-cts`, `make flow-route`, `make layout` | clock tree, routing, and the final database, netlist, GDS and picture |
+| `make clock-report`, `make scan-shift`, `make xcheck` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, and the four-state simulation after reset |
+| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases` | each own check on its bad inputs, which must fail |
+| `make signoff` | rebuilds the layout, then runs every check of `signoff` and the own checks |

@@ -96,3 +96,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      - 1,555,993
      - groute_place.rst
+   * - regions 1 to 3
+     - global placement with band regions, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - regions_trial.rst

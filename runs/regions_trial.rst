@@ -22,4 +22,33 @@ Third attempt: no two boxes of a region overlap. The run did not converge either
 
 The step size of every region fell to about 1e-13 and its overflow climbed to 0.82 to 0.97, so we stopped it after 25 minutes. Without regions the same netlist converges in 1,973 iterations (12 minutes) at 3.8e6 um.
 
-The four regions hold 92,669 cells in 3.8 mm2, and the fullest (back, with the estimator and the combiner) is under half full, so they are not over-full. The initial placement put 92,669 cells at their region's centre and the first iteration's overflow was 0.97 to 0.99 in every region, so the placer seems to start each region's cells as one point and then fails to spread them. We have not found the cause. The floorplan is back to the committed version without regions, and the next attempts are placement guides that the placer may leave, or fences for the estimator and combiner alone with the lanes free.
+The four regions hold 92,669 cells in 3.8 mm2, and the fullest (back, with the estimator and the combiner) is under half full, so they are not over-full. The initial placement put 92,669 cells at their region's centre and the first iteration's overflow was 0.97 to 0.99 in every region, so the placer seems to start each region's cells as one point and then fails to spread them. We have not found the cause. The floorplan is back to the committed version without regions.
+
+One region for the back end
+---------------------------
+
+A single inclusive region held only the channel estimator and the combiner in the back band (30% of the free height). The placer converged (1,234 iterations, 6.19e6 um before legalization), but legalization first failed on 775 cells::
+
+    [INFO DPL-0034] Detailed placement failed on the following 775 instances:
+    [INFO DPL-0035]  u_combiner/place49911
+    [ERROR DPL-0036] Detailed placement failed.
+
+They were buffers that timing-driven placement had made inside the region (600 in the estimator, 167 in the combiner, 8 at the top level), and the legalizer keeps every cell that is not in the region's group out of it. With such cells joined to the group before legalization (3,937 of them) the placement was legal, and the picture showed the estimator and combiner in the back band as planned. But the control unit, no longer pulled south by them, moved into the lane bands, and the lanes moved north beside the sample banks. Global route of that placement (34 minutes) was far worse::
+
+    Metal4          709320        346534           48.85%             5 / 96 / 64093
+    Total          2339920       1210901           51.75%            118 / 230 / 124109
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - global-route overflow
+     - nets past weight macro 0 (Metal2, Metal4)
+   * - place 5, no regions
+     - 10,348
+     - 273, 419
+   * - back-end region only
+     - 124,109
+     - 282, 496
+
+A region for one unit only moves the others. The band plan needs every large unit held at once, and the placer did not converge with four regions, so the floorplan stays without regions. The scripts of this trial are not kept in the flow.

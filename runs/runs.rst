@@ -105,3 +105,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - regions_trial.rst
+   * - region 4
+     - global placement with a back-end region, global route
+     - not meaningful
+     -
+     -
+     - 124,109
+     -
+     -
+     - regions_trial.rst

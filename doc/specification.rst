@@ -334,11 +334,11 @@ Area and outline
    * - four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um)
      - 385,066
    * - standard cells after buffer removal, with scan flip-flops
-     - 1,457,000
+     - 1,461,000
    * - core at 53% utilization, with 5% allowed for placement repair
-     - 3,986,000
+     - 3,994,000
 
-Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is about 991 x 4022 um, against the plan's 780 x 3110 um. The west channel beside the weight macros is then 278 um wide after the 10 um halo, where the plan had 55 to 90 um, so the channel no longer limits the vertical traffic.
+Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is 992 x 4026 um (die 1012 x 4048 um), against the plan's 780 x 3110 um. The west channel beside the weight macros is then 279 um wide after the 10 um halo, where the plan had 55 to 90 um. Global route shows that the channel has room, and that the traffic that crosses the weight macros, where no layer below Metal5 runs north-south, is what overflows (runs/ Global route of the placement).
 
 Timing budget at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,7 +36,7 @@ The cell count is about 2.8 times the planned 31,000. Both lane counts were synt
 - Mutant survivors 12, 21, 27, 95, 103 and 109 are listed with their reasons in runs/mutants.rst. Mutant 27 is a real miss of the testbench.
 - The clock tree misses insertion and skew at the slow corner. Most of it is gated trees that span several bands, which the same band regions would cure.
 - Holding each unit in its band with placement regions did not converge in the placer with four regions, and one region for the back end alone moved the other units and made the overflow twelve times worse (runs/regions_trial.rst). Routing needs the band plan held by another means.
-- `make ci` took 23 minutes on a 15-core machine, above the 20 aimed at, most of it global placement.
+- `make ci` took 22 minutes on a 15-core machine with an empty HOME, above the 20 aimed at, most of it global placement.
 - At 3 lanes a window can wait longer than one window period, so finger-table writes can take effect a window late. The vectors are generated for 4 lanes only.
 
 ## Tools and commands

@@ -6,7 +6,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci bench mutants ci-function ci-flow signoff placement-image
+.PHONY: ci bench mutants ci-function ci-flow ci-early signoff placement-image
 
 # FUNCTION
 bench:
@@ -24,8 +24,10 @@ ci-function:
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-flow:
 	$(MAKE) --no-print-directory flow-gplace
-	$(MAKE) --no-print-directory flow-check floorplan-check check-cases
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/gplace.odb --out build/signoff/early -j $(JOBS)
+	$(MAKE) --no-print-directory -j 6 --output-sync flow-check floorplan-check check-cases ci-early
+
+ci-early:
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/gplace.odb --out build/signoff/early -j 2
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow

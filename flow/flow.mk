@@ -131,19 +131,26 @@ flow-ci: flow-check floorplan-check flow-early
 # Each bad input must make its check fail with the expected message.
 CHECK_CASES := $(filter-out tests/cases/flow/clock_%,$(sort $(wildcard tests/cases/flow/*.tcl)))
 
-check-cases: $(FLOW_BUILD)/gplace.odb
-	@for case in $(CHECK_CASES); do \
-	  script=flow/checks.tcl; \
-	  case $$case in */floorplan_*) script=scripts/check_floorplan.tcl;; esac; \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if CHECK_STAGE=gplace CHECK_SDC=constraints/func.sdc CHECK_CASE=$$case $(OPENROAD) $$script > $(FLOW_BUILD)/case.log 2>&1; then \
-	    echo "FAIL $$case: the check passed"; exit 1; \
-	  elif ! grep -qF -- "$$expect" $(FLOW_BUILD)/case.log; then \
-	    echo "FAIL $$case: no '$$expect' in the report"; tail -5 $(FLOW_BUILD)/case.log; exit 1; \
-	  else \
-	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $(FLOW_BUILD)/case.log)"; \
-	  fi; \
-	done
+CASE_LOGS := $(patsubst tests/cases/flow/%.tcl,$(FLOW_BUILD)/cases/%.log,$(CHECK_CASES))
+
+check-cases: $(CASE_LOGS)
+
+# Each case runs in a session of its own, so that make -j runs them side by
+# side. A case without an expect line fails, because an empty pattern
+# matches any report.
+$(FLOW_BUILD)/cases/%.log: tests/cases/flow/%.tcl $(FLOW_BUILD)/gplace.odb FORCE
+	@mkdir -p $(@D)
+	@script=flow/checks.tcl; \
+	case $< in */floorplan_*) script=scripts/check_floorplan.tcl;; esac; \
+	expect=$$(sed -n 's/^# expect: //p' $<); \
+	test -n "$$expect" || { echo "FAIL $<: no expect line"; exit 1; }; \
+	if CHECK_STAGE=gplace CHECK_SDC=constraints/func.sdc CHECK_CASE=$< $(OPENROAD) $$script > $@.run 2>&1; then \
+	  echo "FAIL $<: the check passed"; exit 1; \
+	elif ! grep -qF -- "$$expect" $@.run; then \
+	  echo "FAIL $<: no '$$expect' in the report"; tail -5 $@.run; exit 1; \
+	else \
+	  echo "ok   $<: $$(grep -m1 -F -- "$$expect" $@.run)"; mv $@.run $@; \
+	fi
 
 # CLOCK TREE
 # Insertion, skew and the sample port registers' spread, one corner a

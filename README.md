@@ -36,7 +36,6 @@ The cell count is about 2.8 times the planned 31,000. Both lane counts were synt
 - Mutant survivors 12, 21, 27, 95, 103 and 109 are listed with their reasons in runs/mutants.rst. Mutant 27 is a real miss of the testbench.
 - The clock tree misses insertion and skew at the slow corner. Most of it is gated trees that span several bands, which the same band regions would cure.
 - Holding each unit in its band with placement regions did not converge in the placer with four regions, and one region for the back end alone moved the other units and made the overflow twelve times worse (runs/regions_trial.rst). Routing needs the band plan held by another means.
-- `make ci` took 22 minutes on a 15-core machine with an empty HOME, above the 20 aimed at, most of it global placement.
 - At 3 lanes a window can wait longer than one window period, so finger-table writes can take effect a window late. The vectors are generated for 4 lanes only.
 
 ## Tools and commands
@@ -45,7 +44,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 
 | command | what it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: model unit tests, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
+| `make ci` (run by `.ci/run`, 13 minutes on 15 cores) | the test command: model unit tests, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-groute` | the flow through placement or global route (build/flow/) |

@@ -131,19 +131,24 @@ if {[llength $weights] < 3 || [llength $weights] > 4} {
   error "expected 3 or 4 weight macros, found [llength $weights]"
 }
 
-# Shares of the free height, north to south. The lane bands hold two lanes
-# with their correlators each, the largest logic; the input band holds the
-# sample register, the bank write buffers and the sample pins.
+# Shares of the free height, north to south, from the units' cell area at
+# placement (flow/place.tcl's trial): the control unit, the register
+# crossing and the sample store take 0.46 mm2 and share the north bands with
+# the sample banks; each lane band holds two lanes with their correlators,
+# 0.30 mm2; the back band holds the channel estimator and the combiner,
+# 0.49 mm2. Each group then fills about half of its bands. The window band
+# and the band between the weight pairs lie between macro edges without
+# pins, and only keep the macros apart.
 set band_share {
-  control 0.10
-  antenna0 0.06
-  input 0.08
-  antenna1 0.06
-  window 0.04
-  lanes01 0.22
-  between 0.04
-  lanes23 0.22
-  back 0.18
+  control 0.07
+  antenna0 0.05
+  input 0.07
+  antenna1 0.05
+  window 0.01
+  lanes01 0.21
+  between 0.01
+  lanes23 0.21
+  back 0.32
 }
 set stack [list \
   control {} \
@@ -217,6 +222,25 @@ if {$back_height < 0.5 * [dict get $band_share back] * $free_height} {
 # Rows stop 10 um short of each macro, so that pin escapes on Metal2 and
 # Metal3 have room, while the west channel beside the weights loses little.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL KEEP-OUTS
+# Beside each weight macro the west channel is kept free of cells, from the
+# core edge to the macro's halo and over the macro's height with its halo.
+# Every north-south wire past a weight macro uses this channel, and at the
+# trial global route most of them were the internal nets of a unit that
+# the placer had spread over both sides of a macro (runs/walls_trial.rst).
+# With the channel closed to cells, each band is a placement area of its
+# own, and the channel's tracks are left to the wires between the bands.
+foreach macro $weights {
+  set box [$macro getBBox]
+  set keepout [odb::dbBlockage_create $block \
+    [expr {round($margin_x * $dbu)}] \
+    [expr {[$box yMin] - round($halo * $dbu)}] \
+    [$box xMin] \
+    [expr {[$box yMax] + round($halo * $dbu)}]]
+  puts [format "channel keep-out beside %s: %.1f um high" [$macro getName] \
+    [expr {double([$box yMax] - [$box yMin]) / $dbu + 2 * $halo}]]
+}
 
 # PINS
 # Sample pins sit in the input band, which reaches the east edge. Each

@@ -113,6 +113,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CHANNEL KEEP-OUTS
+# The west channel beside each weight macro, with the macro's halo above and
+# below, must hold a placement blockage and no cell but fill.
+foreach macro $macros {
+  if {![string match RM_IHPSG13_2P_* [[$macro getMaster] getName]]} continue
+  set keep [$macro getBBox]
+  set reach [expr {round($halo * $dbu)}]
+  set x0 [$core xMin]
+  set y0 [expr {[$keep yMin] - $reach}]
+  set x1 [$keep xMin]
+  set y1 [expr {[$keep yMax] + $reach}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 - $reach && [$box yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail channel "no placement blockage covers the channel beside [$macro getName]"
+  }
+  set inside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr inside
+      if {$inside <= 5} {
+        fail channel "[$inst getName] lies in the channel beside [$macro getName]"
+      }
+    }
+  }
+}
+
 # PINS
 # Sample inputs west, outputs east at the same height and layer; soft
 # decisions south; everything else north.

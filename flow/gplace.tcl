@@ -12,6 +12,64 @@ set db [ord::get_db]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 global_placement -timing_driven -routability_driven -density 0.60
 
+# BAND ASSIGNMENT
+# Left to itself the placer spreads a unit over two or three bands, and its
+# internal nets then cross a weight macro, which no layer below Metal5 can
+# cross north-south. Each large unit is given its band: the control unit
+# and the sample path north of the weights, lanes 0 and 1 between the first
+# pair, lanes 2 and 3 between the second, the estimator and the combiner
+# south of them. A unit that leaves its band is squeezed into it in height,
+# in its own order, and the placement is then refined from there.
+set core [$block getCoreArea]
+set weight_boxes [lsort -integer -decreasing -index 0 [lmap inst [$block getInsts] {
+  if {![string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  list [$box yMin] [$box yMax]
+}]]
+set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+lassign $weight_boxes first second third fourth
+set band_limits [dict create \
+  north [list [expr {[lindex $first 1] + $halo}] [$core yMax]] \
+  lanes01 [list [expr {[lindex $second 1] + $halo}] [expr {[lindex $first 0] - $halo}]] \
+  lanes23 [list [expr {[lindex $fourth 1] + $halo}] [expr {[lindex $third 0] - $halo}]] \
+  back [list [$core yMin] [expr {[lindex $fourth 0] - $halo}]]]
+set unit_band {
+  u_control north u_reg_cdc north u_input_stage north u_sample_store north
+  u_core_reset_sync north u_cfg_reset_sync north
+  {g_lane\[0\]} lanes01 {g_lane\[1\]} lanes01
+  {g_lane\[2\]} lanes23 {g_lane\[3\]} lanes23
+  u_channel_est back u_combiner back
+}
+set members {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set path [split [$inst getName] /]
+  set unit [lindex $path 0]
+  if {$unit eq "u_lane_array" && [llength $path] > 2} {
+    set unit [lindex [split [lindex $path 1] .] 0]
+  }
+  if {[dict exists $unit_band $unit]} {
+    dict lappend members $unit $inst
+  }
+}
+dict for {unit insts} $members {
+  lassign [dict get $band_limits [dict get $unit_band $unit]] bottom top
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [expr {[tcl::mathfunc::max {*}$ys] + 3780}]
+  if {$low >= $bottom && $high <= $top} continue
+  set from_low [expr {max($low, $bottom)}]
+  set from_high [expr {min($high, $top)}]
+  set scale [expr {double($top - $bottom - 3780) / max($high - $low, 1)}]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$bottom + round(($y - $low) * $scale)}]
+  }
+  puts [format "band %-8s %-14s %6d cells from %7.1f-%7.1f um into %7.1f-%7.1f um" [dict get $unit_band $unit] $unit \
+    [llength $insts] [expr {$low / 1000.0}] [expr {$high / 1000.0}] [expr {$bottom / 1000.0}] [expr {$top / 1000.0}]]
+}
+global_placement -incremental -timing_driven -routability_driven -density 0.60
+
 # SCAN CHAINS
 # Four balanced chains on clk and one on cfg_clk, stitched by location. A
 # register's clock is traced back through clock gates to its pin.

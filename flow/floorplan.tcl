@@ -107,8 +107,12 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
-# Every macro is flush with the east core edge, so the west channel stays
-# continuous. From north to south: control band, antenna 0 banks, input band,
+# Every macro stands the same distance from the east core edge, so the west
+# channel stays continuous and a narrow east channel runs beside it. Wires
+# past a macro from logic near the east edge take the east channel; at the
+# trial global route, with the macros flush east, the router took such wires
+# straight over the macros instead of 700 um round to the west
+# (runs/walls_trial.rst). From north to south: control band, antenna 0 banks, input band,
 # antenna 1 banks, window band, weights 0 and 1 with lanes 0 and 1 between
 # them, a band, weights 2 and 3 with lanes 2 and 3, and the back end. Each
 # pair faces its pins (on the macro's bottom edge in R0) into the band
@@ -182,7 +186,8 @@ foreach macro $weights {
   set widest [expr {max($widest, double([[$macro getMaster] getWidth]) / $dbu)}]
 }
 set halo 10.0
-set channel [expr {$core_width - $widest - $halo}]
+set east_channel 80.0
+set channel [expr {$core_width - $widest - $east_channel - $halo}]
 if {$channel < 40.0} {
   error [format "west channel beside the weights is %.1f um after the halo" $channel]
 }
@@ -206,7 +211,7 @@ foreach {item orient} $stack {
   set master [$item getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set x [expr {$core_right - $width}]
+  set x [expr {$site_width * round(($core_right - $east_channel - $width) / $site_width)}]
   set y [expr {$y - $height}]
   $item setOrient $orient
   $item setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -224,22 +229,23 @@ if {$back_height < 0.5 * [dict get $band_share back] * $free_height} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL KEEP-OUTS
-# Beside each weight macro the west channel is kept free of cells, from the
-# core edge to the macro's halo and over the macro's height with its halo.
-# Every north-south wire past a weight macro uses this channel, and at the
-# trial global route most of them were the internal nets of a unit that
-# the placer had spread over both sides of a macro (runs/walls_trial.rst).
-# With the channel closed to cells, each band is a placement area of its
-# own, and the channel's tracks are left to the wires between the bands.
-foreach macro $weights {
+# Beside each weight macro both channels are kept free of cells, over the
+# macro's height with its halo, and so is the east channel beside each
+# sample bank. Every north-south wire past a weight macro uses these
+# channels, and at the trial global route most of them were the internal
+# nets of a unit that the placer had spread over both sides of a macro
+# (runs/walls_trial.rst). With the channels closed to cells, each band is a
+# placement area of its own, and the channels' tracks are left to the wires
+# between the bands.
+set core_box [$block getCoreArea]
+foreach macro [concat $banks $weights] {
   set box [$macro getBBox]
-  set keepout [odb::dbBlockage_create $block \
-    [expr {round($margin_x * $dbu)}] \
-    [expr {[$box yMin] - round($halo * $dbu)}] \
-    [$box xMin] \
-    [expr {[$box yMax] + round($halo * $dbu)}]]
-  puts [format "channel keep-out beside %s: %.1f um high" [$macro getName] \
-    [expr {double([$box yMax] - [$box yMin]) / $dbu + 2 * $halo}]]
+  set bottom [expr {[$box yMin] - round($halo * $dbu)}]
+  set top [expr {[$box yMax] + round($halo * $dbu)}]
+  if {$macro in $weights} {
+    odb::dbBlockage_create $block [$core_box xMin] $bottom [$box xMin] $top
+  }
+  odb::dbBlockage_create $block [$box xMax] $bottom [$core_box xMax] $top
 }
 
 # PINS

@@ -32,6 +32,7 @@ proc um {value} {
 set target_utilization 0.53
 set utilization_tolerance 0.025
 set halo 10.0
+set east_channel 80.0
 set routing_top Metal5
 
 # UTILIZATION
@@ -64,7 +65,8 @@ if {abs($aspect - 4.0) > 0.02} {
 
 # MACROS
 # North to south: the four sample banks, then the weights, alternating R0
-# and MX so that each pair faces its pins, every one flush east.
+# and MX so that each pair faces its pins, every one the east channel's
+# width from the east core edge.
 set stack [lsort -integer -decreasing -index 0 [lmap inst $macros {list [[$inst getBBox] yMin] $inst}]]
 set expected {}
 foreach inst $macros {
@@ -89,8 +91,9 @@ foreach entry $stack {
   if {[$inst getOrient] ne $orient} {
     fail macro "$name is [$inst getOrient], planned $orient"
   }
-  if {[[$inst getBBox] xMax] != [$core xMax]} {
-    fail macro [format "%s ends %.3f um from the east core edge" $name [um [expr {[$core xMax] - [[$inst getBBox] xMax]}]]]
+  set gap [um [expr {[$core xMax] - [[$inst getBBox] xMax]}]]
+  if {abs($gap - $east_channel) > 0.24} {
+    fail macro [format "%s ends %.3f um from the east core edge, not %.1f" $name $gap $east_channel]
   }
   incr position
 }
@@ -114,25 +117,31 @@ foreach inst [$block getInsts] {
 }
 
 # CHANNEL KEEP-OUTS
-# The west channel beside each weight macro, with the macro's halo above and
-# below, must hold a placement blockage and no cell but fill.
+# Both channels beside each weight macro, and the east channel beside each
+# sample bank, over the macro's height with its halo, must lie under a
+# placement blockage and hold no cell but fill.
+set channels {}
 foreach macro $macros {
-  if {![string match RM_IHPSG13_2P_* [[$macro getMaster] getName]]} continue
   set keep [$macro getBBox]
   set reach [expr {round($halo * $dbu)}]
-  set x0 [$core xMin]
   set y0 [expr {[$keep yMin] - $reach}]
-  set x1 [$keep xMin]
   set y1 [expr {[$keep yMax] + $reach}]
+  if {[string match RM_IHPSG13_2P_* [[$macro getMaster] getName]]} {
+    lappend channels [list west [$macro getName] [$core xMin] $y0 [$keep xMin] $y1]
+  }
+  lappend channels [list east [$macro getName] [$keep xMax] $y0 [$core xMax] $y1]
+}
+foreach channel $channels {
+  lassign $channel side name x0 y0 x1 y1
   set covered 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 - $reach && [$box yMax] >= $y1} {
+    if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
       set covered 1
     }
   }
   if {!$covered} {
-    fail channel "no placement blockage covers the channel beside [$macro getName]"
+    fail channel "no placement blockage covers the $side channel beside $name"
   }
   set inside 0
   foreach inst [$block getInsts] {
@@ -142,7 +151,7 @@ foreach macro $macros {
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       incr inside
       if {$inside <= 5} {
-        fail channel "[$inst getName] lies in the channel beside [$macro getName]"
+        fail channel "[$inst getName] lies in the $side channel beside $name"
       }
     }
   }

@@ -1,4 +1,4 @@
-# expect: lies in the channel beside
+# expect: lies in the west channel beside
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {

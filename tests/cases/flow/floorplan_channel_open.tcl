@@ -1,4 +1,4 @@
-# expect: no placement blockage covers the channel
+# expect: no placement blockage covers the
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

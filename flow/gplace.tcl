@@ -54,21 +54,21 @@ foreach inst [$block getInsts] {
 }
 dict for {unit insts} $members {
   lassign [dict get $band_limits [dict get $unit_band $unit]] bottom top
-  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
-  set low [tcl::mathfunc::min {*}$ys]
-  set high [expr {[tcl::mathfunc::max {*}$ys] + 3780}]
-  if {$low >= $bottom && $high <= $top} continue
-  set from_low [expr {max($low, $bottom)}]
-  set from_high [expr {min($high, $top)}]
-  set scale [expr {double($top - $bottom - 3780) / max($high - $low, 1)}]
+  set ys [lsort -integer [lmap inst $insts {lindex [$inst getLocation] 1}]]
+  set low [lindex $ys [expr {[llength $ys] / 50}]]
+  set high [lindex $ys [expr {[llength $ys] - 1 - [llength $ys] / 50}]]
+  if {$low >= $bottom && $high + 3780 <= $top} continue
+  set scale [expr {min(1.0, double($top - $bottom - 3780) / max($high - $low, 1))}]
+  set offset [expr {$bottom + max(0, ($top - $bottom - 3780 - round(($high - $low) * $scale)) / 2)}]
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {$bottom + round(($y - $low) * $scale)}]
+    set y [expr {$offset + round((min(max($y, $low), $high) - $low) * $scale)}]
+    $inst setLocation $x $y
   }
   puts [format "band %-8s %-14s %6d cells from %7.1f-%7.1f um into %7.1f-%7.1f um" [dict get $unit_band $unit] $unit \
     [llength $insts] [expr {$low / 1000.0}] [expr {$high / 1000.0}] [expr {$bottom / 1000.0}] [expr {$top / 1000.0}]]
 }
-global_placement -incremental -timing_driven -routability_driven -density 0.60
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
 
 # SCAN CHAINS
 # Four balanced chains on clk and one on cfg_clk, stitched by location. A

@@ -29,3 +29,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the five scan chains are stitched after placement, so the RTL has the scan ports only"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request"]
+reason = "the register request is a level that is held until the core has answered, and it enters clk through the two-flop synchronizer u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.done", "u_reg_cdc.request_seen"]
+reason = "the core's done flag and its view of the request are levels that return to cfg_clk through the two-flop synchronizers u_ack_sync and u_busy_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_addr", "core_wdata", "core_write"]
+reason = "the address, write data and direction are loaded on cfg_clk only while the handshake is idle and are held for the whole access, and the core uses them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rdata"]
+to = ["reg_rdata"]
+reason = "read data is loaded on clk when the core performs the read and is then held until the next read. The block drives it straight to the port, and the master takes it only while reg_ack is high, which rises after the done flag has passed its synchronizer, so the qualifier lies outside the block"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.held"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.meta", "u_cfg_reset_sync.held"]
+modes = ["func"]
+reason = "the register port reset is asserted asynchronously and released through the reset synchronizer in the cfg_clk domain"

@@ -11,6 +11,12 @@ FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 ROUTING_LAYERS ?= Metal2-Metal5
 
+# Routing bounds: rip-up rounds of the global router, the overflow above
+# which the route stage stops, and the detailed router's last iteration.
+GROUTE_ITERATIONS ?= 20
+ROUTE_MAX_OVERFLOW ?= 1000
+DROUTE_END_ITER ?= 20
+
 # Placement repair (resizing, electrical and hold buffers) added about this
 # much cell area on top of the scan netlist, and the core is sized for it.
 PLACE_GROWTH ?= 1.05
@@ -22,7 +28,8 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
-  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS
+  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
+  GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init
@@ -85,7 +92,7 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
 	$(call digest,$< flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC)
 
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS)
+	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/route.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/load.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))

@@ -20,7 +20,10 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+# The rip-up rounds are bounded, because each round of 50 took over ten
+# minutes on the congested trial and removed little.
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $::env(GROUTE_ITERATIONS)
 
 # WEST CHANNEL
 # Guides crossing the middle of each weight macro are counted against the
@@ -56,8 +59,8 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
-# An overflow in the thousands will not route in detail, so the stage stops
-# here with the congestion report rather than spend hours in the router.
+# A large overflow will not route clean, so the stage stops here with the
+# congestion report unless ROUTE_MAX_OVERFLOW allows it.
 set congested 0
 set overflow 0
 if {[file exists $reports/route_congestion.rpt]} {
@@ -69,7 +72,7 @@ if {[file exists $reports/route_congestion.rpt]} {
   close $handle
 }
 puts "global route: overflow $overflow in $congested congested places"
-if {$overflow > 1000} {
+if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
   write_db $out/route_congested.odb
   error "global route overflow $overflow, see $reports/route_congestion.rpt"
 }
@@ -86,7 +89,10 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The search-and-repair iterations are bounded, so that a congested layout
+# ends with its violations listed rather than running for a day.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(DROUTE_END_ITER)
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set handle [open $reports/route_drc.rpt]

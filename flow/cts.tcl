@@ -52,7 +52,17 @@ proc nearest_band {inst} {
 # reaches from the back end to the window band), and one gate would need a
 # tree that long. Each gate is copied into every further band that holds its
 # registers, with the same enable and test enable, and the copy drives that
-# band's registers only.
+# band's registers only. Every gate then moves to the middle of the registers
+# it drives, because the placer left some gates hundreds of um from their
+# trees and the weak gate cell cannot drive that wire.
+proc move_to_mean {inst pins} {
+  set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xMin}]
+  set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yMin}]
+  $inst setLocation [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] \
+    [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
+  $inst setPlacementStatus PLACED
+}
+
 set clk_net [[$block findBTerm clk] getNet]
 set gated_nets {}
 set clones 0
@@ -68,7 +78,10 @@ foreach gate [$clk_net getITerms] {
   set main [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band pins} $by_band {llength $pins}]] 0]
   lappend gated_nets $gated
   dict for {band pins} $by_band {
-    if {$band == $main} continue
+    if {$band == $main} {
+      move_to_mean $gate $pins
+      continue
+    }
     set name "[$gate getName]_band$band"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     set net [odb::dbNet_create $block "[$gated getName]_band$band"]
@@ -77,18 +90,11 @@ foreach gate [$clk_net getITerms] {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     [$copy findITerm GCLK] connect $net
-    set xs {}
-    set ys {}
     foreach iterm $pins {
       $iterm disconnect
       $iterm connect $net
-      set box [[$iterm getInst] getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
     }
-    $copy setLocation [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] \
-      [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
-    $copy setPlacementStatus PLACED
+    move_to_mean $copy $pins
     lappend gated_nets $net
     incr clones
   }
@@ -224,22 +230,23 @@ set leaves [build_node $tree $feed_net]
 
 # TAPS
 # Each band's register tap hangs on its trunk node and joins the tree
-# builder's list. Clock gates share taps of eight, in order of height and
-# placed at their mean height, which no tree is built on. Gate taps hang one
+# builder's list. Clock gates share taps of eight, in order of height, and
+# each tap sits at the mean position of its gates, so that the weak gate
+# cells see a sharp edge. No tree is built on these taps. Gate taps hang one
 # trunk level above the register taps, since a gate and its driver cost
 # about as much as that level and the first levels of a register tree.
 set tap_buffer [$db findMaster sg13g2_buf_16]
 set tap_nets {}
 set node_gates {}
 
-proc tap {name trunk_net y pins} {
-  global block tap_buffer trunk_x dbu
+proc tap {name trunk_net x y pins} {
+  global block tap_buffer dbu
   set inst [odb::dbInst_create $block $tap_buffer $name]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $trunk_net
   [$inst findITerm X] connect $net
-  $inst setLocation [free_place $trunk_x $y] $y
+  $inst setLocation [free_place $x $y] $y
   $inst setPlacementStatus PLACED
   foreach iterm $pins {
     $iterm disconnect
@@ -256,7 +263,7 @@ foreach leaf $leaves {
   }
   if {![dict exists $sinks "flop $band"]} continue
   set y [on_site [lindex $bands $band] [$core yMin] $row_height]
-  lappend tap_nets [tap "clock_tap_$band" $trunk_net $y [dict get $sinks "flop $band"]]
+  lappend tap_nets [tap "clock_tap_$band" $trunk_net $trunk_x $y [dict get $sinks "flop $band"]]
 }
 set index 0
 dict for {trunk_net pins} $node_gates {
@@ -265,9 +272,11 @@ dict for {trunk_net pins} $node_gates {
   }}} $pins]
   for {set first 0} {$first < [llength $pins]} {incr first 8} {
     set chunk [lrange $pins $first [expr {$first + 7}]]
+    set xs [lmap iterm $chunk {[[$iterm getInst] getBBox] xMin}]
     set ys [lmap iterm $chunk {[[$iterm getInst] getBBox] yMin}]
+    set x [on_site [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] [$core xMin] $site_width]
     set y [on_site [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}] [$core yMin] $row_height]
-    tap "clock_tap_gates_$index" $trunk_net $y $chunk
+    tap "clock_tap_gates_$index" $trunk_net $x $y $chunk
     incr index
   }
 }
@@ -332,6 +341,9 @@ estimate_parasitics -placement
 # follows the electrical repair, which splits long trunk nets. Each register
 # tap and each gate is padded with buffers in front of its input until its
 # latest sink meets the latest of all, in three rounds at the slow corner.
+# The SRAM clock pins are padded on their own. The builder drives them two
+# levels below the root of their net while the registers beside them sit four
+# or five levels down, so they came out 0.4 to 0.6 ns early.
 proc tree_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -360,42 +372,69 @@ foreach net $gated_nets {
   set gate [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   lappend roots $gate CLK GCLK
 }
+set macro_roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend macro_roots $inst $name {}
+    }
+  }
+}
 
-set pad_buffer [$db findMaster sg13g2_buf_4]
-set pad_delay 0.14
-set pads 0
-for {set round 0} {$round < 3} {incr round} {
+proc latest {roots} {
   set lates {}
   foreach {inst input output} $roots {
+    if {$output eq ""} {
+      set pins [get_pins "[$inst getName]/$input"]
+    } else {
+      set pins [tree_sinks [[$inst findITerm $output] getNet]]
+    }
     set late 0.0
-    foreach pin [tree_sinks [[$inst findITerm $output] getNet]] {
+    foreach pin $pins {
       set late [expr {max($late, [get_property $pin arrival_max_rise])}]
     }
     lappend lates $late
   }
-  set target [tcl::mathfunc::max {*}$lates]
-  foreach {inst input output} $roots late $lates {
-    set count [expr {int(($target - $late) / $pad_delay)}]
-    if {$count < 1} continue
-    set pin [$inst findITerm $input]
-    set net [$pin getNet]
-    $pin disconnect
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set pad [odb::dbInst_create $block $pad_buffer "clock_pad_$pads"]
-      set next [odb::dbNet_create $block "clock_pad_$pads"]
-      $next setSigType CLOCK
-      [$pad findITerm A] connect $net
-      [$pad findITerm X] connect $next
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      set net $next
-      incr pads
+  return $lates
+}
+
+# The target is taken once, before any padding. The SRAM pins are padded
+# only after the taps and gates above them, since their arrivals change with
+# those pads and would otherwise be padded twice.
+set pad_buffer [$db findMaster sg13g2_buf_4]
+set pad_delay 0.14
+set pads 0
+set target [tcl::mathfunc::max {*}[latest $roots]]
+foreach {group roots} [list branches $roots macros $macro_roots] {
+  for {set round 0} {$round < 3} {incr round} {
+    set lates [latest $roots]
+    foreach {inst input output} $roots late $lates {
+      set count [expr {int(($target - $late) / $pad_delay)}]
+      if {$count < 1} continue
+      set pin [$inst findITerm $input]
+      set net [$pin getNet]
+      set box [$pin getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      $pin disconnect
+      for {set index 0} {$index < $count} {incr index} {
+        set pad [odb::dbInst_create $block $pad_buffer "clock_pad_$pads"]
+        set next [odb::dbNet_create $block "clock_pad_$pads"]
+        $next setSigType CLOCK
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $next
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set net $next
+        incr pads
+      }
+      $pin connect $net
     }
-    $pin connect $net
+    estimate_parasitics -placement
+    puts [format "clock balance, %s round %d: target %.3f ns, %d pad buffers in all" $group $round $target $pads]
   }
-  estimate_parasitics -placement
-  puts [format "clock balance round %d: latest sink %.3f ns, %d pad buffers in all" $round $target $pads]
 }
 
 global_connect
@@ -409,6 +448,11 @@ report_clock_skew > $reports/cts_skew_balanced.rpt
 # the estimator, which sizing at this stage does not reach, so the setup pass
 # is bounded in iterations.
 repair_timing -setup -setup_margin 0.05 -max_iterations 600
+
+# The setup pass can thread chains of 40 rebuffer cells into a path between
+# bands (control to estimator, -0.73 ns after it), as at placement, so a
+# second pass may only remove buffers, size and swap pins.
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap"
 repair_timing -hold -hold_margin 0.05
 
 # SHIFT HOLD

@@ -42,6 +42,18 @@ if {[catch {check_antennas -report_file $reports/final_antenna.rpt} message]} {
   set antenna_nets [ant::antenna_violation_count]
 }
 
+# NET NAMES
+# The clock-tree script gives a buffer and its output net one name, which
+# Verilog readers refuse, so such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 # VIEWS
 write_db $out/final.odb
 write_verilog $out/final.v

@@ -3,6 +3,12 @@ DESIGN_JSON ?= design.json
 DESIGN_TOP ?= moab_mud
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
+
+# Thread counts by stage. A stage repeats exactly only at the same count, so
+# these are the counts that built the committed results.
+PLACE_THREADS ?= 6
+CTS_THREADS ?= 4
+ROUTE_THREADS ?= 8
 SYNTH_PARAMETERS ?=
 CLOCK_PERIOD_NS ?= 7.14
 CORE_UTILIZATION ?= 0.53
@@ -12,9 +18,11 @@ SHIFT_SDC ?= constraints/shift.sdc
 ROUTING_LAYERS ?= Metal2-Metal5
 
 # Routing bounds: rip-up rounds of the global router, the overflow above
-# which the route stage stops, and the detailed router's last iteration.
+# which the route stage stops, and the detailed router's last iteration. The
+# overflow bound is set high, so that a congested layout is still routed and
+# signed off with its violations listed.
 GROUTE_ITERATIONS ?= 20
-ROUTE_MAX_OVERFLOW ?= 1000
+ROUTE_MAX_OVERFLOW ?= 100000
 DROUTE_END_ITER ?= 20
 
 # Placement repair (resizing, electrical and hold buffers) added about this
@@ -106,6 +114,11 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 # The README's picture is kept in runs/.
 layout: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/layout.png runs/layout.png
+
+$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \
+  $(FLOW_BUILD)/groute.odb: FLOW_THREADS = $(PLACE_THREADS)
+$(FLOW_BUILD)/cts.odb: FLOW_THREADS = $(CTS_THREADS)
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.odb: FLOW_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.digest
 	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }

@@ -338,7 +338,7 @@ Area and outline
    * - core at 53% utilization, with 5% allowed for placement repair
      - 3,994,000
 
-Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is 992 x 4026 um (die 1012 x 4048 um), against the plan's 780 x 3110 um. The west channel beside the weight macros is then 279 um wide after the 10 um halo, where the plan had 55 to 90 um. Global route shows that the channel has room, and that the traffic that crosses the weight macros, where no layer below Metal5 runs north-south, is what overflows (runs/ Global route of the placement).
+Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is 994 x 4033 um (die 1014 x 4056 um), against the plan's 780 x 3110 um. The west channel beside the weight macros is then 281 um wide after the 10 um halo, where the plan had 55 to 90 um. Global route shows that the channel has room, and that the traffic that crosses the weight macros, where no layer below Metal5 runs north-south, is what overflows (runs/ Channel keep-outs).
 
 Timing budget at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,21 +351,23 @@ Timing budget at the slow corner
 Floorplan
 ---------
 
-The block is a tall strip, 4:1, and every macro sits flush with the east core edge in the kit's poly direction (R0 or MX). From north to south:
+The block is a tall strip, 4:1, and every macro sits flush with the east core edge in the kit's poly direction (R0 or MX). From north to south, with each band's share of the free height:
 
-- the control band under the north pins (register port, clocks, resets and scan),
-- antenna 0's banks as a face-to-face pair (R0 over MX),
-- the input band, which holds the sample register and the write buffers and reaches the east edge,
-- antenna 1's banks as a pair,
-- the window band,
-- weight macros 0 and 1 as a pair with lanes 0 and 1 in the band between them,
-- a band between the pairs,
-- weight macros 2 and 3 with lanes 2 and 3,
-- the back end (channel estimator, combiner, FIFO) along the south edge.
+- the control band under the north pins (register port, clocks, resets and scan), 7%,
+- antenna 0's banks as a face-to-face pair (R0 over MX), with 5% between them,
+- the input band, which holds the sample register and the write buffers and reaches the east edge, 7%,
+- antenna 1's banks as a pair, with 5% between them,
+- the window band, 1%,
+- weight macros 0 and 1 as a pair with lanes 0 and 1 in the band between them, 21%,
+- a band between the pairs, 1%,
+- weight macros 2 and 3 with lanes 2 and 3, 21%,
+- the back end (channel estimator, combiner, FIFO) along the south edge, 32%.
+
+The shares follow the units' cell areas at placement: 0.46 mm2 for the control unit, the register crossing and the sample path, 0.30 mm2 for each pair of lanes with their correlators, and 0.49 mm2 for the estimator and the combiner, so that each group fills about half of its bands. The window band and the band between the weight pairs lie between macro edges without pins.
 
 The sample pins sit in the input band on Metal3. Each ``smp_out`` pin leaves the east edge at exactly the height of its ``smp_in`` pin, so two abutted instances meet pin to pin, and the sample register between them is placed by the west pins. The soft port is on the south edge and the register port, clocks and scan pins on the north edge.
 
-Rows stop 10 um short of every macro. The west channel beside the weight macros carries the vertical traffic (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4, and east-west wires cross the macros on Metal5.
+Rows stop 10 um short of every macro. The west channel beside each weight macro, with the macro's halo above and below, is a placement keep-out, so no unit can spread past a weight macro through the channel, and the channel keeps its tracks for the vertical traffic between bands (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4. East-west wires cross the macros on Metal5.
 
 The power grid has Metal1 rails, Metal5 horizontal straps that also cross the macros (whose supply pins are vertical Metal4 stripes), and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
 
@@ -376,8 +378,8 @@ The ``clk`` pin is at the north edge above the west channel. The tree is built b
 
 - A trunk runs down the west channel on a rule of double width and spacing. Two feed repeaters reach one node that splits the bands into a northern and a southern half, and each half's node drives the taps of its bands.
 - Each band has its own register tap. The tree builder then builds each tap net and each gated net with at most 8 sinks a buffer, as the kit's fanout limit requires, and with no dummy loads.
-- A clock gate whose registers lie in several bands is copied into each of them, and each gate drives its branch through a buffer beside it, because the gate cell alone is slow (0.9 ns into the SRAM clock pins).
-- A balancing pass after the tree puts buffers in front of the early taps and gates until their latest sinks meet.
+- A clock gate whose registers lie in several bands is copied into each of them. Every gate is placed at the mean position of its registers and drives its branch through a buffer beside it, because the gate cell alone is slow (0.9 ns into the SRAM clock pins). Gates share taps of eight, each placed at the mean position of its gates.
+- A balancing pass after the tree puts buffers in front of the early taps and gates until their latest sinks meet the latest sink before balancing. The SRAM clock pins, which the tree builder drives two levels above the registers beside them, are padded after the taps and gates.
 - SRAM clock pins are sinks like the registers and count in the skew. The 37 sample-port registers sit in the input band under one tap, so the west and east port registers are clocked together.
 
 The targets are an insertion delay of at most 2.7 ns, a skew of at most 0.6 ns over registers and SRAM clock pins, and a spread of at most 0.5 ns over the sample-port registers, at the slow and the fast corner. scripts/clock_report.tcl measures them, one corner a session, and fails above them. The figures of each tree are in runs/.

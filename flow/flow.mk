@@ -3,6 +3,12 @@ DESIGN_JSON ?= design.json
 DESIGN_TOP ?= moab_mud
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
+
+# Thread counts by stage. A stage repeats exactly only at the same count, so
+# these are the counts that built the committed results.
+PLACE_THREADS ?= 6
+CTS_THREADS ?= 4
+ROUTE_THREADS ?= 8
 SYNTH_PARAMETERS ?=
 CLOCK_PERIOD_NS ?= 7.14
 CORE_UTILIZATION ?= 0.53
@@ -10,6 +16,14 @@ CORE_ASPECT ?= 4
 FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 ROUTING_LAYERS ?= Metal2-Metal5
+
+# Routing bounds: rip-up rounds of the global router, the overflow above
+# which the route stage stops, and the detailed router's last iteration. The
+# overflow bound is set high, so that a congested layout is still routed and
+# signed off with its violations listed.
+GROUTE_ITERATIONS ?= 20
+ROUTE_MAX_OVERFLOW ?= 100000
+DROUTE_END_ITER ?= 20
 
 # Placement repair (resizing, electrical and hold buffers) added about this
 # much cell area on top of the scan netlist, and the core is sized for it.
@@ -22,7 +36,8 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
-  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS
+  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
+  GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init
@@ -85,7 +100,7 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
 	$(call digest,$< flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC)
 
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS)
+	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/route.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/load.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
@@ -99,6 +114,11 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 # The README's picture is kept in runs/.
 layout: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/layout.png runs/layout.png
+
+$(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \
+  $(FLOW_BUILD)/groute.odb: FLOW_THREADS = $(PLACE_THREADS)
+$(FLOW_BUILD)/cts.odb: FLOW_THREADS = $(CTS_THREADS)
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/final.odb: FLOW_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.digest
 	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }

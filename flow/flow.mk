@@ -6,7 +6,7 @@ FLOW_THREADS ?= 8
 
 # Thread counts by stage. A stage repeats exactly only at the same count, so
 # these are the counts that built the committed results.
-PLACE_THREADS ?= 6
+PLACE_THREADS ?= 4
 CTS_THREADS ?= 4
 ROUTE_THREADS ?= 8
 SYNTH_PARAMETERS ?=

@@ -1,7 +1,7 @@
 Clock trees 3 to 5
 ==================
 
-Clock tree 3 is flow/cts.tcl as it stood, on place 5. Clock tree 4 is the same script on the keep-out placement (walls_trial.rst). Clock tree 5 is the revised script on the keep-out placement, and it is the tree that was routed.
+Clock tree 3 is flow/cts.tcl as it stood, on place 5. Clock tree 4 is the same script on the keep-out placement (walls_trial.rst). Clock tree 5 is the revised script on the keep-out placement, and clock tree 6 the same script on place 6 (walls_trial.rst), which was routed.
 
 Diagnosis of clock tree 3
 -------------------------
@@ -54,8 +54,16 @@ Clock figures from scripts/clock_report.tcl, one corner a session, with placemen
      - -0.499 / -5.89
      - +0.017
      - 195
+   * - clock tree 6 (place 6, revised script)
+     - 3.203 / 0.430 / 0.009
+     - 1.900 / 0.347 / 0.021
+     - -1.255 / -34.12
+     - +0.031
+     - 116
 
 Five trials on place 5 led to the revision. Moving the gates alone took the slow insertion to 3.48 ns and the setup WNS to -0.43 ns. Padding the SRAM pins in the same rounds as the gates made an SRAM clock pin the latest sink, at 3.78 ns.
+
+On place 6 the setup pass left -0.707 ns, and the stage ended at -1.255 ns after the hold passes (610 hold buffers). The worst paths run from a control register across the die into the combiner, through a chain of 18 buf_1 rebuffer cells that the buffer-free pass did not remove. These paths are left to an engineering change on the routed database.
 
 Open
 ----

@@ -114,3 +114,66 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - regions_trial.rst
+   * - clock tree 3
+     - clock tree with repair, on place 5
+     - -0.875
+     - -9.2
+     - +0.017
+     -
+     -
+     -
+     - cts_3.rst
+   * - route 2
+     - global route and antenna repair on clock tree 3, stopped
+     - -0.875 (clock tree)
+     - -9.2 (clock tree)
+     - +0.017 (clock tree)
+     - 14,341
+     - not run
+     -
+     - walls_trial.rst
+   * - keep-out placement
+     - placement with repair, global route
+     - -0.213
+     - -2.1
+     - -0.247 (ideal clocks)
+     - 4,750
+     -
+     -
+     - walls_trial.rst
+   * - clock trees 4 and 5
+     - clock tree on the keep-out placement, old and revised script
+     - -0.727, -0.499
+     - -11.1, -5.9
+     - +0.037, +0.017
+     -
+     -
+     -
+     - cts_3.rst
+   * - east channel
+     - placement with repair, global route
+     - -1.928
+     - -228.5
+     -
+     - 4,784
+     -
+     -
+     - walls_trial.rst
+   * - place 6
+     - placement with keep-outs, east channel and band assignment, global route
+     - -0.422
+     - -10.4
+     - -0.263 (ideal clocks)
+     - 0
+     -
+     -
+     - walls_trial.rst
+   * - clock tree 6
+     - clock tree with repair, on place 6
+     - -1.255
+     - -34.1
+     - +0.031
+     -
+     -
+     -
+     - cts_3.rst

@@ -35,9 +35,12 @@ ci:
 # SIGN-OFF
 # The layout is rebuilt from the checkout, then the sign-off command and the
 # project's own checks run; every one of them runs even if an earlier fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(FLOW_BUILD)/final.odb
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

@@ -8,7 +8,7 @@ FLOW_THREADS ?= 8
 # these are the counts that built the committed results.
 PLACE_THREADS ?= 4
 CTS_THREADS ?= 4
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 SYNTH_PARAMETERS ?=
 CLOCK_PERIOD_NS ?= 7.14
 CORE_UTILIZATION ?= 0.53
@@ -25,6 +25,11 @@ GROUTE_ITERATIONS ?= 20
 ROUTE_MAX_OVERFLOW ?= 100000
 DROUTE_END_ITER ?= 20
 
+# Rounds of antenna repair after global route. The first round rerouted
+# 27,307 nets and had not ended after 35 minutes, so the layout is routed
+# without it and its antenna violations are listed.
+ANTENNA_ITERATIONS ?= 0
+
 # Placement repair (resizing, electrical and hold buffers) added about this
 # much cell area on top of the scan netlist, and the core is sized for it.
 PLACE_GROWTH ?= 1.05
@@ -37,7 +42,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
   CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
-  GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER
+  GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER ANTENNA_ITERATIONS
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init
@@ -100,7 +105,7 @@ $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
 	$(call digest,$< flow/cts.tcl flow/load.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC)
 
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/cts.odb FORCE
-	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER)
+	$(call digest,$< flow/route.tcl flow/load.tcl $(FLOW_SDC),ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/route.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/load.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))

@@ -78,8 +78,12 @@ if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
 }
 
 # ANTENNAS
-# Diodes go in after global route, while the guides can still move.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Diodes go in after global route, while the guides can still move. Each
+# round reroutes every net near a new diode, which took over 35 minutes for
+# the first round at this size, so the number of rounds is a setting.
+if {$::env(ANTENNA_ITERATIONS) > 0} {
+  repair_antennas sg13g2_antennanp -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin 10
+}
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break M1.b.

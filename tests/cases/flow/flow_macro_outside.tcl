@@ -7,5 +7,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 lassign [[lindex $macros 3] getLocation] x y
 [lindex $macros 3] setPlacementStatus PLACED
-[lindex $macros 3] setLocation [expr {$x + 50000}] $y
+[lindex $macros 3] setLocation [expr {$x + 100000}] $y
 [lindex $macros 3] setPlacementStatus FIRM

@@ -24,7 +24,7 @@ An earlier start of this stage ran the antenna repair after global route. Its fi
 Finish
 ------
 
-The finish stage checked placement, the supply connection and that every signal net has wires, renamed the 324 clock nets that shared a name with their buffer, and wrote the database, the netlist, the DEF and the GDS (137 MB) with the picture in runs/layout.png. Its own timing, from a fresh extraction with one process corner for both libraries:
+The finish stage checked placement, the supply connection and that every signal net has wires, renamed the 324 clock nets that shared a name with their buffer, and wrote the database, the netlist, the DEF and the GDS (137 MB) with the picture in runs/layout.png. Its own report, from a fresh extraction with one process corner for both libraries, follows; its timing lines are far from sign-off's (below):
 
 .. list-table::
    :header-rows: 1
@@ -42,4 +42,25 @@ The finish stage checked placement, the supply connection and that every signal 
    * - utilization (cells and macros over the core)
      - 56.8%
 
-The route stage's own report in the same session as the detailed router gave -4.155 ns of setup and -0.859 ns of hold. A fresh session from route.odb with its own extraction gave +2.224 ns and +0.231 ns on the same two paths, so the route stage's in-session report is not to be trusted, and the figures above and those of the sign-off run are the ones we use.
+The sessions disagree on timing, and we have not found why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup WNS, slow (ns)
+     - hold WNS, fast (ns)
+   * - route stage, after the detailed router, own extraction
+     - -4.155
+     - -0.859
+   * - finish stage, fresh session from route.odb, own extraction
+     - +0.601
+     - -0.196
+   * - our fresh session from route.odb, on the route stage's two worst paths
+     - +2.224
+     - +0.231
+   * - sign-off (runs/signoff.rst)
+     - -4.531
+     - -0.450
+
+Sign-off is the judge, and the route stage's figure is the one closest to it. The finish stage renames nets after the constraints are read and before extraction, which may leave some nets without parasitics in its timing; this was not checked. Until it is, the finish stage's timing report is not to be used.

@@ -177,3 +177,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - cts_3.rst
+   * - netlist against RTL
+     - ``signoff --only equiv,rtl`` on clock tree 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_check.rst
+   * - route 3
+     - routed, finished, GDS, full sign-off run
+     - -4.531 (sign-off)
+     - -632.6 (sign-off)
+     - -0.450 fast, -0.978 slow (sign-off)
+     - 17
+     - 0 (router), DRC deck passed
+     - 1,692,719
+     - route_3.rst, signoff.rst

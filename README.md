@@ -24,10 +24,11 @@ Figures of the layout come from `make signoff` on route 3 unless the row says ot
 | cells | about 31,000 (estimate) | 86,201 logic cells at synthesis (sign-off `size` passes at most 93,000), 111,645 placed cells | runs/trial_synthesis.rst |
 | utilization | 53% at RTL freeze | 53.5% at global placement, 56.8% routed | runs/rtl_freeze.rst |
 | outline | 4:1 | 1014.24 x 4055.94 um die (3.999:1), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns | routed: see runs/signoff.rst; clock tree 6 estimate slow 3.203, 0.430, 0.009 ns (insertion missed), fast 1.900, 0.347, 0.021 ns | runs/cts_3.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns | routed and extracted: slow corner 2.072, 0.729 (skew missed), 0.000 ns; fast corner 0.894, 0.305, 0.000 ns | runs/signoff.rst, route 3 |
 | routing | no overflow, no violation | global route 17, detailed route 0 violations; 1 supply short on Metal5 | runs/route_3.rst |
 | antennas | none | 189 nets over the ratio (no repair in this pass) | runs/route_3.rst |
-| static IR drop | 3% per rail | `ir` passes | runs/signoff.rst |
+| static IR drop | 3% per rail | `ir` passes, with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
+| DRC, LVS | clean, no waiver | DRC deck passes (density not checked); LVS finds the one supply short | runs/signoff.rst |
 | abutted timing from the Liberty views | setup and hold met | not run | |
 
 ## Status
@@ -52,11 +53,11 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 
 | command | what it does |
 |---|---|
-| `make ci` (run by `.ci/run`, 13 minutes on 15 cores) | the test command: model unit tests, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
+| `make ci` (run by `.ci/run`, 18 minutes on 15 cores) | the test command: model unit tests, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-groute` | the flow through placement or global route (build/flow/) |
 | `make flow-cts`, `make flow-route`, `make layout` | clock tree, routing, and the final database, netlist, GDS and picture |
 | `make clock-report`, `make scan-shift`, `make xcheck` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, and the four-state simulation after reset |
 | `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases` | each own check on its bad inputs, which must fail |
-| `make signoff` | rebuilds the layout, then runs every check of `signoff` and the own checks |
+| `make signoff` | rebuilds the layout, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

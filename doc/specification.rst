@@ -338,7 +338,7 @@ Area and outline
    * - core at 53% utilization, with 5% allowed for placement repair
      - 3,994,000
 
-Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is 994 x 4033 um (die 1014 x 4056 um), against the plan's 780 x 3110 um. The west channel beside the weight macros is then 281 um wide after the 10 um halo, where the plan had 55 to 90 um. Global route shows that the channel has room, and that the traffic that crosses the weight macros, where no layer below Metal5 runs north-south, is what overflows (runs/ Channel keep-outs).
+Utilization is the placed standard-cell area (fill and decap aside) plus the macro area, over the core area. A 4:1 outline of that core is 994 x 4033 um (die 1014 x 4056 um), against the plan's 780 x 3110 um. With the macros 80 um from the east core edge, the west channel beside the weight macros is 201 um wide after the 10 um halo, where the plan had 55 to 90 um, and the east channel 70 um. Global route showed that the west channel has room, and that the traffic that crosses the weight macros, where no layer below Metal5 runs north-south, is what overflowed (runs/ Channel keep-outs and band assignment).
 
 Timing budget at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Timing budget at the slow corner
 Floorplan
 ---------
 
-The block is a tall strip, 4:1, and every macro sits flush with the east core edge in the kit's poly direction (R0 or MX). From north to south, with each band's share of the free height:
+The block is a tall strip, 4:1, and every macro stands 80 um from the east core edge in the kit's poly direction (R0 or MX), so that a continuous west channel and a narrow east channel run past the stack. From north to south, with each band's share of the free height:
 
 - the control band under the north pins (register port, clocks, resets and scan), 7%,
 - antenna 0's banks as a face-to-face pair (R0 over MX), with 5% between them,
@@ -367,7 +367,9 @@ The shares follow the units' cell areas at placement: 0.46 mm2 for the control u
 
 The sample pins sit in the input band on Metal3. Each ``smp_out`` pin leaves the east edge at exactly the height of its ``smp_in`` pin, so two abutted instances meet pin to pin, and the sample register between them is placed by the west pins. The soft port is on the south edge and the register port, clocks and scan pins on the north edge.
 
-Rows stop 10 um short of every macro. The west channel beside each weight macro, with the macro's halo above and below, is a placement keep-out, so no unit can spread past a weight macro through the channel, and the channel keeps its tracks for the vertical traffic between bands (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4. East-west wires cross the macros on Metal5.
+Rows stop 10 um short of every macro. Both channels beside each weight macro, and the east channel beside each sample bank, are placement keep-outs over the macro's height and its halo, so no unit can spread past a macro through a channel, and the channels keep their tracks for the vertical traffic between bands (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4. A wire from the east half of a band takes the east channel. The global router does not detour a wire 700 um to the west, and took such wires straight over the macros before the east channel was opened. East-west wires cross the macros on Metal5.
+
+After global placement, each large unit that lies partly outside its band is squeezed into it in height, in its own order, and placed again from there: the control unit and the sample path north of the weights, lanes 0 and 1 and lanes 2 and 3 between their pairs, and the estimator and the combiner in the back band. The second placement lets parts of the combiner and of lanes 2 and 3 move to a neighbouring band again, next to the east channel.
 
 The power grid has Metal1 rails, Metal5 horizontal straps that also cross the macros (whose supply pins are vertical Metal4 stripes), and TopMetal1 vertical straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
 

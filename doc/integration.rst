@@ -6,7 +6,7 @@ These notes are for the chip team that places ``moab_mud``. The block is one har
 Placement and abutment
 ----------------------
 
-- The outline is a 4:1 strip, about 1012 x 4048 um at the present placement. The outline is fixed at RTL freeze, and the LEF abstract gives the exact size.
+- The outline is a 4:1 strip, 1014.24 x 4055.94 um, fixed at RTL freeze (runs/ RTL freeze). The LEF abstract, when it is built, gives the same size.
 - Every ``smp_in`` pin on the west edge has its ``smp_out`` counterpart on the east edge at the same height and on the same layer (Metal3), so two instances abut pin to pin with no routing between them.
 - The sample bus is registered once inside each instance, by the west pins, and leaves on the east edge from the same flops. In an abutted pair the launching and capturing flops are therefore the same flop of each copy, with the same clock arrival relative to its own pin.
 - The soft port is on the south edge. The register port, both clocks, both resets and the scan pins are on the north edge.

@@ -62,4 +62,8 @@ Own checks
 
 The port spread of 0.000 ns means that all 37 sample-port registers sit on one leaf buffer; we did not check that further. The slow-corner insertion with extracted wires (2.07 ns) is well under the placement estimate of clock tree 6 (3.20 ns), which the clock report reads from the platform's wire values.
 
-After signoff/pending was written, the run was repeated without ``--record``, so that its verdict takes the pending rows into account (see the table in runs.rst).
+After signoff/pending was written, ``make signoff JOBS=12`` repeated the run without ``--record`` (about 53 minutes again, the DRC decks 50 of them). Every result was the same, the recorded figures matched runs/signoff.csv, and the verdict takes the pending rows into account::
+
+    PASS  drc          3 of 3 items passed, 2971 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN moab_mud (not signed off): 23 passed; open: rtl, routing, antenna, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults

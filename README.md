@@ -33,7 +33,7 @@ Figures of the layout come from `make signoff` on route 3 unless the row says ot
 
 ## Status
 
-The RTL is frozen (runs/rtl_freeze.rst). The design is placed, routed and streamed to GDS, and `make signoff` has run every check of `signoff` in both modes and the project's own checks on it. It is not signed off. Every miss of that run is listed in signoff/pending with its figure, and runs/signoff.rst gives the run. The main ones:
+The RTL is frozen (runs/rtl_freeze.rst). The design is placed, routed and streamed to GDS, and `make signoff` has run every check of `signoff` in both modes and the project's own checks on it. It is not signed off: the verdict is SIGNOFF OPEN, with 23 checks passed and every miss listed in signoff/pending with its figure (runs/signoff.rst). The misses:
 
 - Setup misses by 4.5 ns and hold by up to 1 ns, with 247 slew and 128 capacitance violations. The flow repairs timing only on placement estimates, and the routed wires past the macros are much longer. Repair after global route, and after the tree on the clock gates' enable nets, is the next step.
 - The netlist-against-RTL check fails on names, not logic: synthesis widens the combiner's sum arrays into two words, and the flops lose the RTL's element names. The fix (`memory -nowiden` ahead of `synth`) passed on its own netlist and is the first change of the next pass (runs/rtl_check.rst).

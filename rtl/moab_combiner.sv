@@ -273,19 +273,31 @@ module moab_combiner #(
   assign fifo_claimed = 6'(fifo_count) + 6'(emit_valid) + 6'(round_valid);
   assign fifo_full = fifo_claimed >= 6'(DEPTH);
 
+  // The drops of a cycle are registered one per accumulator and summed in
+  // the next cycle, so that the sum does not follow the allocation logic
+  // in one cycle. The count reaches the DROPPED counter a cycle later.
+  logic [SLOTS-1:0] drop_slot;
+  logic             drop_full;
+
   always_comb begin
     drops = '0;
     for (int a = 0; a < SLOTS; a++) begin
-      drops = drops + 5'(resync ? open[a] : evict[a]);
+      drops = drops + 5'(drop_slot[a]);
     end
-    drops = drops + 5'(grant_any && fifo_full);
+    drops = drops + 5'(drop_full);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      drop_slot <= '0;
+      drop_full <= 1'b0;
       dropped_count <= '0;
       gap <= '0;
     end else begin
+      for (int a = 0; a < SLOTS; a++) begin
+        drop_slot[a] <= resync ? open[a] : evict[a];
+      end
+      drop_full <= grant_any && fifo_full;
       dropped_count <= drops;
       for (int u = 0; u < USERS; u++) begin
         if (resync || |evict[u*ACCUMULATORS +: ACCUMULATORS] || (grant_any && fifo_full && grant_user == 3'(u))) begin

@@ -291,7 +291,7 @@ All on ``clk``. A strobe is high for one cycle.
      - weighted output strobe
    * - combiner, control
      - ``dropped_count[4:0]``
-     - symbols dropped in this cycle, up to 16 (24 at ``LANES`` = 3) on a resynchronization
+     - symbols dropped two cycles before, up to 16 (24 at ``LANES`` = 3) on a resynchronization. The combiner registers each accumulator's drop and sums them in the next cycle, so the sum does not follow the allocation logic in the same cycle; ``DROPPED`` therefore counts a drop three cycles after it, which no register read can tell from the cycle of the drop, since a read takes longer through the crossing.
 
 Sizes
 -----
@@ -372,7 +372,7 @@ The sample pins sit in the input band on Metal3. Each ``smp_out`` pin leaves the
 
 Rows stop 10 um short of every macro. Both channels beside each weight macro, and the east channel beside each sample bank, are placement keep-outs over the macro's height and its halo, so no unit can spread past a macro through a channel, and the channels keep their tracks for the vertical traffic between bands (window bus, result bus, scan, resets and the clock trunk) on Metal2 and Metal4. A wire from the east half of a band takes the east channel. The global router does not detour a wire 700 um to the west, and took such wires straight over the macros before the east channel was opened. East-west wires cross the macros on Metal5.
 
-Each large unit is held in its band: the control unit, the register crossing, the input stage and the sample store north of the weights, lanes 0 and 1 and lanes 2 and 3 between their pairs, and the estimator and the combiner in the back band. After global placement, a unit that lies partly outside its band is squeezed into it in height, in its own order. Each band then becomes a placement region that holds its units and every other cell that lies nearest to it, and the placement is refined and legalized inside the regions. The regions are removed once the cells are legal, because buffers added later belong to no region, and from then on cells only move by legalization. A unit may have at most 2% of its cell area outside its band (``make band-check`` on any checkpoint). Regions made before the first placement did not converge, because the placer starts each region's cells at its centre (runs/ Band regions for the units).
+Each large unit is held in its band: the control unit, the register crossing, the input stage and the sample store north of the weights, lanes 0 and 1 and lanes 2 and 3 between their pairs, and the estimator and the combiner in the back band. After global placement, a unit that lies partly outside its band is squeezed into it in height, in its own order. Each band then becomes a placement region that holds its units and every other cell that lies nearest to it, and the placement is refined and legalized inside the regions. The regions are removed once the cells are legal, because buffers added later belong to no region, and from then on cells only move by legalization. A unit may have at most 2% of its cell area outside its band (``make band-check`` on any checkpoint). North of the weights, the rows between the banks of a pair and the input band's rows east of the banks are pockets that wires leave only to the west or into the east channel, since no layer below Metal5 crosses a bank north-south. The pockets are for the sample store and input stage cells that serve the bank pins and the sample port: while the regions are refined, each bank with its halo is a placement blockage (the placer sees only a region's own macros) and each pocket is a partial blockage that leaves half of its sites. Regions made before the first placement did not converge, because the placer starts each region's cells at its centre (runs/ Band regions for the units).
 
 The power grid has Metal1 rails, Metal5 horizontal straps that also cross the macros (whose supply pins are vertical Metal4 stripes), and TopMetal1 vertical straps, which carry the block's supply pins. Each full-width Metal5 strap is centred on a Metal1 rail of its own net, so the via stack from a rail up to TopMetal1 never passes through a strap of the other net. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5.
 

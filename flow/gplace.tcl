@@ -106,6 +106,24 @@ foreach inst [$block getInsts] {
   [dict get $band_groups $nearest] addInst $inst
 }
 
+# SAMPLE BANKS
+# The placer takes a region's bounding box as its area and sees only the
+# fixed cells of the region's own group, so without the banks in the north
+# group it spread the north units over them, and legalization then pushed
+# those cells into the nearest free rows: the pockets between the banks,
+# which wires leave only to the west or into the east channel, since no
+# layer below Metal5 crosses a bank north-south. On closure pass 1 the
+# pockets held 0.14 mm2 of cells (0.16 mm2, 67% of their rows, on the
+# second pass) against 36% in the control band, and global route overflowed
+# there (runs/closure_1.rst). The banks join the north group, so that the
+# placer sees them. Placement blockages would not serve: the placer counts
+# every blockage against every region's area.
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    [dict get $band_groups north] addInst $inst
+  }
+}
+
 # Timing-driven placement would add buffers that join no group, so this
 # pass is driven by wirelength and routability only.
 global_placement -skip_initial_place -routability_driven -density 0.60

@@ -4,6 +4,37 @@ set out $::env(FLOW_BUILD)
 load_checkpoint place
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# CLOCK WIRES
+# Clock nets are routed on CLOCK_ROUTING_LAYERS (Metal4 and Metal5), about
+# 0.66 ohm/um, where the platform's clock estimate is a thin layer's
+# 2.5 ohm/um. With that estimate the trunk alone took 1.0 to 2.1 ns to the
+# bands and the tree was balanced to 3.69 ns; planned with the routed
+# layers' mean, the latest branch came to 2.64 ns on the same placement
+# (runs/closure_2.rst). The tree is planned with the mean of those layers'
+# values, scaled per corner like every other wire.
+if {![regexp {^Metal(\d)-Metal(\d)$} $::env(CLOCK_ROUTING_LAYERS) -> clock_low clock_high]} {
+  error "CLOCK_ROUTING_LAYERS is '$::env(CLOCK_ROUTING_LAYERS)', not a range of metals"
+}
+set clock_r {}
+set clock_c {}
+foreach call $::flow_rc_calls {
+  set options [lassign $call command]
+  if {$command ne "set_layer_rc" || ![dict exists $options -layer]} continue
+  if {[regexp {^Metal(\d)$} [dict get $options -layer] -> level] && $level >= $clock_low && $level <= $clock_high} {
+    lappend clock_r [dict get $options -resistance]
+    lappend clock_c [dict get $options -capacitance]
+  }
+}
+if {[llength $clock_r] != $clock_high - $clock_low + 1} {
+  error "setRC.tcl gives [llength $clock_r] of the clock layers in $::env(CLOCK_ROUTING_LAYERS)"
+}
+set clock_r [expr {[tcl::mathop::+ {*}$clock_r] / [llength $clock_r]}]
+set clock_c [expr {[tcl::mathop::+ {*}$clock_c] / [llength $clock_c]}]
+foreach scene [sta::scenes] {
+  set_wire_rc -clock -resistance $clock_r -capacitance [expr {$clock_c * [dict get $timing_cap_scale $scene]}] -corner $scene
+}
+puts [format "clock wires: %.3f ohm/um, %.4f fF/um before the corner's scale" [expr {$clock_r * 1000}] [expr {$clock_c * 1000}]]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,7 +7,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Each net's pins, with their cells' masters and places, so that the nets
 # an edit touched can be found again afterwards.

@@ -16,6 +16,9 @@ CORE_ASPECT ?= 4
 FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 ROUTING_LAYERS ?= Metal2-Metal5
+# Clock nets keep to Metal4 and Metal5, whose wires have a quarter of the
+# resistance of Metal2 and Metal3 (runs/closure_2.rst).
+CLOCK_ROUTING_LAYERS ?= Metal4-Metal5
 
 # Routing bounds: rip-up rounds of the global router, the overflow above
 # which the global route stage stops, and the detailed router's last iteration. The
@@ -40,7 +43,7 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
-  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
+  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
   GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER ANTENNA_ITERATIONS
 export TMPDIR := /tmp
 
@@ -99,19 +102,19 @@ $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/gplace.odb FORCE
 	$(call digest,$< flow/place.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/groute.digest: $(FLOW_BUILD)/place.odb FORCE
-	$(call digest,$< flow/groute.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS)
+	$(call digest,$< flow/groute.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS)
 
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
-	$(call digest,$< flow/cts.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC)
+	$(call digest,$< flow/cts.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC CLOCK_ROUTING_LAYERS)
 
 $(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/cts.odb FORCE
-	$(call digest,$< flow/grt.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW)
+	$(call digest,$< flow/grt.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW)
 
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/grt.odb FORCE
-	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS DROUTE_END_ITER)
+	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS DROUTE_END_ITER)
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
+	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
@@ -159,7 +162,7 @@ BAND_STAGE ?= gplace
 
 band-check: $(FLOW_BUILD)/$(BAND_STAGE).odb
 	@CHECK_STAGE=$(BAND_STAGE) $(OPENROAD) scripts/check_bands.tcl > $(FLOW_BUILD)/check_bands_$(BAND_STAGE).log 2>&1; \
-	  status=$$?; grep "^FAIL\|^band \|^check_bands:" $(FLOW_BUILD)/check_bands_$(BAND_STAGE).log; \
+	  status=$$?; grep "^FAIL\|^band \|^pockets \|^check_bands:" $(FLOW_BUILD)/check_bands_$(BAND_STAGE).log; \
 	  test $$status -eq 0 && grep -q "^check_bands: passed" $(FLOW_BUILD)/check_bands_$(BAND_STAGE).log
 
 flow-early: $(FLOW_BUILD)/gplace.odb

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # ROUTING LAYERS
 # Signals and clocks stay on Metal2 to Metal5, since TopMetal1 carries the
 # grid and TopMetal2 belongs to the chip. Metal1 holds the rails and pins.
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # Crowded Metal2 slows detailed routing most, so it gives up the most
 # capacity; Metal5 keeps room for the east-west wires across the macros.

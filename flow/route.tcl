@@ -9,7 +9,7 @@ set reports $out/reports
 file mkdir $reports
 
 # ROUTING LAYERS
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
 # DETAILED ROUTE
 # The search-and-repair iterations are bounded, so that a congested layout

@@ -1,0 +1,68 @@
+Closure pass 2
+==============
+
+Closure pass 1 (runs/closure_1.rst) stopped at global route: the north band overflowed (9,349, and 88,041 on a second placement of nearly the same netlist), and the clock tree's insertion was 3.68 to 3.88 ns at the slow corner against 2.7 ns. This record gives the causes found for both, the fixes, and the runs that judged them. The pass was built in build/flow by ``make`` with the thread counts of flow/flow.mk.
+
+North band
+----------
+
+The placer refines each band as a region of its own. For a region it takes the bounding box of the region's boxes as its area and sees only the fixed cells of the region's own group (``PlacerBase::init`` and ``initInstsForUnusableSites`` in this OpenROAD). The four sample banks stand inside the north band but belonged to no group, so the placer spread the north units over them at the band's mean density, and legalization then pushed those cells into the nearest free rows. Those rows are the pockets between the banks: a wire leaves a pocket only to the west or into the east channel, since no layer below Metal5 crosses a bank north-south. Measured with the new pocket test in scripts/check_bands.tcl (standard-cell area over the pockets' rows, banks' west edge to east edge, against the rest of the north band)::
+
+    closure pass 1, gplace.odb:   pockets  67.1% of their rows, rest of the north band  45.8%   (overflow 9,349)
+    second pass,    gplace.odb:   pockets  77.0% of their rows, rest of the north band  43.7%   (overflow 88,041)
+    this pass,      gplace.odb:   pockets  49.2% of their rows, rest of the north band  50.5%
+    this pass,      place.odb:    pockets  50.2% of their rows, rest of the north band  51.3%
+
+The banks now join the north group before the refinement, so the placer sees them (flow/gplace.tcl). Placement blockages over the banks and partial blockages over the pockets were tried first and failed at once: the placer counts every blockage against every region's area (``GPL-0301 Utilization 1793.451 % exceeds 100%`` in ``band_lanes01``). The pocket test fails above 10 points over the rest of the band; both earlier placements fail it.
+
+The global route trial on this pass's placement (flow/groute.tcl, 50 rip-up rounds, before the clock tree)::
+
+    Metal2   287073   167647   58.40%   0 /  2 /  458
+    Metal3   542214   320867   59.18%   1 /  1 /    8
+    Metal4   711236   259705   36.51%   0 /  2 / 1272
+    Metal5   807209   172466   21.37%   0 /  0 /    0
+    Total   2347732   920685   39.22%   1 /  5 / 1738
+    Total wirelength: 8753832 um
+
+against 88,041 overflow and 11,826,021 um on the second pass of closure pass 1. No congested place is left in the north band. The 1,738 that remain are vertical, on Metal2 and Metal4 over the weight macros beside the west channel (y 1,600 to 2,000 um and near 1,000 um): the channels run out of vertical tracks. The channels hold no cells, so they now give the global router their Metal2 and Metal4 tracks back (region adjustments of 0.25 and 0.05 in flow/grt.tcl, against 0.65 and 0.15 elsewhere).
+
+Clock tree
+----------
+
+Trials of the tree alone (flow/cts.tcl up to the balance, with the latest sink of every branch printed before padding), all on the second pass's placement of closure pass 1, slow corner, placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - latest branch before padding (ns)
+     - register taps reached at (ns)
+   * - the pass's script
+     - 3.686 (estimator's gate)
+     - 1.75 to 2.37
+   * - gate taps one per band, on the trunk level above
+     - 3.867
+     -
+   * - gate taps one per band, on the band's own trunk node
+     - 4.317
+     -
+   * - feed repeaters every 500 um instead of 1,000 um
+     - 3.731
+     -
+   * - clock wires estimated as Metal4 and Metal5
+     - 2.637
+     - 1.01 to 1.37
+
+The clock path to the band nearest the pin shows where the time went, in the pass's script::
+
+     1    0.149    0.053    0.122    0.136 ^ clock_trunk_0/X (sg13g2_buf_16)
+     1    0.150    0.065    0.363    0.500 ^ clock_trunk_1/X (sg13g2_buf_16)
+     4    0.538    0.134    0.425    0.924 ^ clock_trunk_2/X (sg13g2_buf_16)
+     5    0.329    0.076    0.509    1.434 ^ clock_trunk_3/X (sg13g2_buf_16)
+     1    0.018    0.062    0.686    2.120 ^ clock_tap_0/X (sg13g2_buf_16)
+     ...
+                   0.039    0.001    2.807 ^ u_control/_51255_/CLK (sg13g2_sdfrbpq_1)
+
+A tap with 18 fF of load took 0.686 ns: the delay is the wire from the trunk node. The platform estimates every clock wire at 2.49 ohm/um, the resistance of a minimum Metal2 wire, where Metal4 and Metal5 have 0.63 and 0.68 ohm/um (the platform's own layer values), and the routed trunk of route 3 was no faster (4.20 ns insertion extracted). Clock nets are now routed on Metal4 and Metal5 only (``CLOCK_ROUTING_LAYERS``), and the tree is planned with the mean of those two layers' values. The shapes of the gate taps did not help, and they are left as they were.
+
+On this pass's placement the tree was balanced to 2.603 ns (58 pad buffers on branches and 30 on SRAM clock pins, against 88 and 29 at 3.686 ns).

@@ -19,7 +19,7 @@ Runs
      - ``rst_n`` pulsed in mid-traffic, with a sample word, a write or a read in the first cycle after it ends, and a read raised halfway through a reset that must return the reset value
      - core reset alone, register port across it
    * - ``cfg_reset``
-     - ``cfg_rst_n`` pulsed in mid-traffic and during an open register write, with a read or a write in the first cycle after it ends; soft words must go on unchanged
+     - ``cfg_rst_n`` pulsed in mid-traffic, during an open register write, and three ``cfg_clk`` cycles into a read, when the core has served the read and its done flag is high but ``reg_ack`` has not risen, with a read or a write in the first cycle after it ends; soft words must go on unchanged
      - register port reset alone
    * - ``early_reset``
      - reset long before the first slot start, stream entered in mid-slot
@@ -79,7 +79,7 @@ Each run has two files in tests/cases/RUN/, read by ``$readmemh``. The first lin
      - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises; bit 17 set if the next entry, a read or write, is raised while ``rst_n`` is low
    * - 5
      - register port reset
-     - bits 15:0 ``cfg_clk`` cycles with ``cfg_rst_n`` low; bit 16 as for kind 4; bit 17 set if the reset is asserted while the previous entry's register write is still open (``reg_req`` high, before ``reg_ack``)
+     - bits 15:0 ``cfg_clk`` cycles with ``cfg_rst_n`` low; bit 16 as for kind 4; bit 17 set if the reset is asserted while the previous entry's register write is still open (``reg_req`` high, before ``reg_ack``); bit 18 set if it is asserted three ``cfg_clk`` cycles into the previous entry's read, before ``reg_ack`` (the bench fails the entry if the read has ended by then). That the core's done flag is high at that point was seen once with a probe of ``u_reg_cdc.done`` in the RTL simulation, which is not kept, because the bench also runs on the gate netlist.
    * - 6
      - soft ready
      - bit 0 the level of ``soft_ready`` from now on; bits 31:16 if not zero, a seed for random stalls (ready high with probability one half in each cycle) until the next kind-6 entry

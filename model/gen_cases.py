@@ -132,8 +132,8 @@ class Run:
         self.block_started = False
         self.streaming = False
 
-    def cfg_reset(self, cycles=8, first_cycle=True, during_write=False):
-        self.add(mm.cfg_reset_entry(cycles, first_cycle, during_write))
+    def cfg_reset(self, cycles=8, first_cycle=True, during_write=False, during_read=False):
+        self.add(mm.cfg_reset_entry(cycles, first_cycle, during_write, during_read))
 
     def ready(self, level, seed=0):
         self.add(mm.ready_entry(level, seed))
@@ -377,6 +377,15 @@ def cfg_reset(lanes):
     run.cfg_reset(3, first_cycle=True)
     run.write(mm.ADDR_STATUS, 0xF, settle=False)
     run.read(mm.ADDR_STATUS, settle=False)
+    run.chips(100)
+
+    # pulse while a read waits for reg_ack after the core has served it, so
+    # that the core's done flag is high across the pulse, and reads from the
+    # first cycle after it
+    run.read(mm.ADDR_CONTROL)
+    run.cfg_reset(4, first_cycle=True, during_read=True)
+    run.read(12, settle=False)
+    run.read(mm.ADDR_CONTROL, settle=False)
     run.chips(100)
     run.end()
     return run

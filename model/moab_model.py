@@ -183,8 +183,9 @@ def reset_entry(cycles, first_cycle=False, access=False):
     return (KIND_RESET << 60) | (int(access) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
 
 
-def cfg_reset_entry(cycles, first_cycle=False, during_write=False):
-    return (KIND_CFG_RESET << 60) | (int(during_write) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
+def cfg_reset_entry(cycles, first_cycle=False, during_write=False, during_read=False):
+    return (KIND_CFG_RESET << 60) | (int(during_read) << 18) | (int(during_write) << 17) | \
+        (int(first_cycle) << 16) | (cycles & 0xFFFF)
 
 
 def ready_entry(level, seed=0):

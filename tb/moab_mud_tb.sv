@@ -11,6 +11,7 @@ module moab_mud_tb;
   localparam int MIN_DRAIN = 3000;
   localparam int ACK_CYCLES_MAX = 12;         // cfg_clk cycles, request to acknowledge
   localparam int ACK_TIMEOUT = 2000;          // cfg_clk cycles
+  localparam int READ_RESET_CYCLES = 3;      // cfg_clk cycles into a read for a reset with bit 18
   localparam int ERROR_LIMIT = 10;
   localparam int CFG_PERIOD_PS = 20000;
   localparam real CFG_PERIOD_NS = CFG_PERIOD_PS / 1000.0;
@@ -431,7 +432,8 @@ module moab_mud_tb;
   task automatic play_register(input int index);
     logic [63:0] entry = stimulus[index];
     logic [63:0] next_entry = stimulus[index + 1];
-    bit detach = entry[63:60] == 4'd8 || (entry[63:60] == 4'd2 && next_entry[63:60] == 4'd5 && next_entry[17]);
+    bit detach = entry[63:60] == 4'd8 || (entry[63:60] == 4'd2 && next_entry[63:60] == 4'd5 && next_entry[17])
+                 || (entry[63:60] == 4'd3 && next_entry[63:60] == 4'd5 && next_entry[18]);
 
     while (access_busy)
       @(negedge cfg_clk);
@@ -455,6 +457,23 @@ module moab_mud_tb;
         cfg_step();
         if (!access_open)
           fail($sformatf("entry %0d: the write completed before the register port reset", index));
+      end
+    end
+
+    // With bit 18 the pulse comes READ_RESET_CYCLES cfg_clk cycles into an
+    // open read: by the port's timing the core has served the read and its
+    // done flag is high, and reg_ack has not yet risen.
+    if (entry[18]) begin
+      if (!access_busy) begin
+        fail($sformatf("entry %0d: register port reset needs an open read, none is open", index));
+      end else begin
+        wait (access_open || !access_busy);
+        if (!read_open)
+          fail($sformatf("entry %0d: register port reset needs an open read, a write is open", index));
+        repeat (READ_RESET_CYCLES)
+          cfg_step();
+        if (!access_open || reg_ack)
+          fail($sformatf("entry %0d: the read completed before the register port reset", index));
       end
     end
 

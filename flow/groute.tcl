@@ -10,9 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 # grid and TopMetal2 belongs to the chip. Metal1 holds the rails and pins.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# Crowded Metal2 slows detailed routing most, so it gives up the most
-# capacity; Metal5 keeps room for the east-west wires across the macros.
-set_global_routing_layer_adjustment Metal2 0.65
+# As in the global route stage after the tree (flow/grt.tcl).
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

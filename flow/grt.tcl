@@ -11,37 +11,16 @@ file mkdir $reports
 
 # ROUTING LAYERS
 # Signals stay on Metal2 to Metal5 and clocks on Metal4 and Metal5, and
-# TopMetal1 carries the grid alone. Crowded Metal2 slows detailed routing most, so it gives up the
-# most capacity; Metal5 keeps room for the east-west wires across the macros.
+# TopMetal1 carries the grid alone. Crowded lower layers slow detailed
+# routing, so Metal2 and Metal3 give up half their capacity; Metal5 keeps
+# room for the east-west wires across the macros. With 0.65 on Metal2 the
+# channels past the weight macros ran out of vertical tracks (29,799
+# overflow after the tree on closure pass 2, runs/closure_2.rst).
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-
-# The channels beside the weight macros and east of the sample banks hold
-# no cells, so Metal2 has no pins to reach there, and every north-south
-# wire past a macro needs their vertical tracks. On closure pass 2's
-# placement the global route's 1,738 overflow lay on Metal2 and Metal4 over
-# the weight macros beside these channels (runs/closure_2.rst). The channels
-# give their vertical layers' tracks back to the global router.
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match RM_IHPSG13_* $master]} continue
-  set box [$inst getBBox]
-  set channels [list [list [$box xMax] [$core xMax]]]
-  if {[string match RM_IHPSG13_2P_* $master]} {
-    lappend channels [list [$core xMin] [$box xMin]]
-  }
-  foreach channel $channels {
-    lassign $channel x0 x1
-    set area [lmap value [list $x0 [expr {[$box yMin] - 10 * $dbu}] $x1 [expr {[$box yMax] + 10 * $dbu}]] {expr {double($value) / $dbu}}]
-    set_global_routing_region_adjustment $area -layer Metal2 -adjustment 0.25
-    set_global_routing_region_adjustment $area -layer Metal4 -adjustment 0.05
-  }
-}
 
 # GLOBAL ROUTE
 # The rip-up rounds are bounded, because each round of 50 took over ten

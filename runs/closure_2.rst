@@ -24,7 +24,9 @@ The global route trial on this pass's placement (flow/groute.tcl, 50 rip-up roun
     Total   2347732   920685   39.22%   1 /  5 / 1738
     Total wirelength: 8753832 um
 
-against 88,041 overflow and 11,826,021 um on the second pass of closure pass 1. No congested place is left in the north band. The 1,738 that remain are vertical, on Metal2 and Metal4 over the weight macros beside the west channel (y 1,600 to 2,000 um and near 1,000 um): the channels run out of vertical tracks. The channels hold no cells, so they now give the global router their Metal2 and Metal4 tracks back (region adjustments of 0.25 and 0.05 in flow/grt.tcl, against 0.65 and 0.15 elsewhere).
+against 88,041 overflow and 11,826,021 um on the second pass of closure pass 1. No congested place is left in the north band. The 1,738 that remain are vertical, on Metal2 and Metal4 over the weight macros beside the west channel (y 1,600 to 2,000 um and near 1,000 um): the channels run out of vertical tracks.
+
+The first global route after the clock tree set region adjustments of 0.25 on Metal2 and 0.05 on Metal4 over the channels, meant to give their tracks back. The tool takes a region's adjustment as a further reduction: Metal2's derated resources fell from 287,073 to 277,514, and the route overflowed by 29,799 (Metal4 16,319, Metal2 4,896, Metal3 3,837, Metal5 4,747), again over the weight macros beside the channels, where the global router also dropped the wide rule of four trunk nets (``GRT-0273``). The stage was stopped there. The region adjustments are gone, and Metal2 now gives up 0.5 of its capacity instead of 0.65 in both global route stages.
 
 Clock tree
 ----------

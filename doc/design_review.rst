@@ -173,12 +173,12 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The core is fixed at 2071 sites by 1067 rows, and the floorplan stops if the netlist fills it more than 3 points off the plan.
      - the floorplan stage (core 994.08 x 4033.26 um)
    * - P13
-     - serious, open
-     - Held in the north band, the control unit, the sample store and the input stage overflow global route between the bank macros, by 9,349 on one placement and 88,041 on another of nearly the same netlist.
-     - Open. More rows for the north band, judged at global route first; taking them from the lane bands (0.21 to 0.19 each) left lanes 0 and 1 without room (107.8% of their region).
-     - runs/closure_1.rst
+     - serious
+     - Held in the north band, the control unit, the sample store and the input stage overflow global route between the bank macros, by 9,349 on one placement and 88,041 on another of nearly the same netlist. The placer saw no bank inside the north region (it sees only the region's own group's fixed cells), spread the units over the banks, and legalization pushed them into the pockets between the banks: 67.1% and 77.0% full against 45.8% and 43.7% in the rest of the band.
+     - The banks join the north group for the refinement. The pockets are then 49.2% full against 50.5%, and the global route trial overflows by 1,738, none of it in the north band.
+     - ``make band-check`` (pocket test, fails on both earlier placements and on tests/cases/flow/bands_pocket_crowd.tcl); runs/closure_2.rst
    * - P14
-     - moderate, open
+     - moderate
      - The clock script gives each register to the band with the nearest centre line, so registers at the top of a lane band went to the thin window band and each lane's gate was copied. The tree's insertion is 3.68 ns at the slow corner against 2.7 ns.
-     - Registers go to the band that contains them (three copies instead of eight on a trial). Insertion stays at 3.75 ns, because the lanes' gated trees take about 2 ns from gate to register; that part is open.
-     - runs/closure_1.rst, Trials after the pass
+     - Registers go to the band that contains them (three copies instead of eight on a trial). The insertion came from the clock wires' resistance: the tree was planned and routed on the platform's thin-layer value (2.49 ohm/um). Clock nets now route on Metal4 and Metal5 only (0.63 and 0.68 ohm/um) and the tree is planned with their mean: the latest branch came to 2.64 ns on the trial placement, against 3.69 ns.
+     - runs/closure_1.rst, Trials after the pass; runs/closure_2.rst; the clock report on the routed layout

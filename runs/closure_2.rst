@@ -68,3 +68,61 @@ The clock path to the band nearest the pin shows where the time went, in the pas
 A tap with 18 fF of load took 0.686 ns: the delay is the wire from the trunk node. The platform estimates every clock wire at 2.49 ohm/um, the resistance of a minimum Metal2 wire, where Metal4 and Metal5 have 0.63 and 0.68 ohm/um (the platform's own layer values), and the routed trunk of route 3 was no faster (4.20 ns insertion extracted). Clock nets are now routed on Metal4 and Metal5 only (``CLOCK_ROUTING_LAYERS``), and the tree is planned with the mean of those two layers' values. The shapes of the gate taps did not help, and they are left as they were.
 
 On this pass's placement the tree was balanced to 2.603 ns (58 pad buffers on branches and 30 on SRAM clock pins, against 88 and 29 at 3.686 ns).
+
+Flow results
+------------
+
+The pass ran every stage from synthesis to the final database in build/flow with the committed thread counts (commits e5f1f7b to 75ccd19). Slow corner for setup, placement or global-route estimates up to the global route stage, extracted parasitics after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - other
+   * - placement with repair
+     - -0.618
+     - -39.0
+     - -0.272 fast (ideal clocks)
+     - pockets 50.2% full, rest of the north band 51.3%
+   * - clock tree with repair
+     - -0.619
+     - -48.5
+     - +0.044 fast
+     - balanced to 2.603 ns, 426 hold buffers
+   * - global route, before repair
+     - -3.831
+     - -572.8
+     - -0.754 fast
+     - overflow 0 (2 min 43 s)
+   * - global route, after repair and a second route
+     - -1.816
+     - -227.0
+     - -0.005 fast
+     - overflow 0; 30 electrical misses left, among them the test enables of the clock gates
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations, 264 nets over the antenna ratio, 6,793,917 um of wire
+   * - ECO, extracted, before repair
+     - -2.059
+     - -186.1
+     - -0.018 fast
+     - 83 electrical misses
+   * - ECO, after repair
+     - -1.824
+     - -102.0
+     -
+     - 221 new or resized cells, 603 nets routed again; antennas 262, 27 and 6 nets after two rounds (500 diodes); 0 violations
+   * - final, extracted
+     - -1.982
+     - -108.2
+     - -0.079 fast
+     - 6 antenna nets, 1,714,488 um2 of cells
+
+The worst paths at the end run from ``u_input_stage/_1252_`` into 16 registers of the control unit, through a ``nor4`` that drives 0.163 pF with a transition of 2.16 ns (1.96 ns of delay) after a ``nand2`` at 0.76 ns. The kit allows 2.5 ns of transition, so the electrical repair left such nets alone.
+
+The test enables of the clock gates kept 3.3 to 4.4 ns of transition from the tree onward: the tree moves each gate to its registers, up to 2.4 mm from the buffer that drives the test enable (``fanout51365``, 20 loads from y = 241 to 2,661 um). The repair did not touch these nets, because the function constraints hold ``scan_en`` and ``test_mode`` by case analysis and the repair leaves constant nets alone. On the clock tree's database, ``repair_design`` with both ports free took the worst test enable from 4.11 to 2.61 ns; with the case analysis in place it did nothing, also when each gate's enable got a buffer of its own.

@@ -178,7 +178,27 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The banks join the north group for the refinement. The pockets are then 49.2% full against 50.5%, and the global route trial overflows by 1,738, none of it in the north band.
      - ``make band-check`` (pocket test, fails on both earlier placements and on tests/cases/flow/bands_pocket_crowd.tcl); runs/closure_2.rst
    * - P14
-     - moderate
+     - moderate, open
      - The clock script gives each register to the band with the nearest centre line, so registers at the top of a lane band went to the thin window band and each lane's gate was copied. The tree's insertion is 3.68 ns at the slow corner against 2.7 ns.
-     - Registers go to the band that contains them (three copies instead of eight on a trial). The insertion came from the clock wires' resistance: the tree was planned and routed on the platform's thin-layer value (2.49 ohm/um). Clock nets now route on Metal4 and Metal5 only (0.63 and 0.68 ohm/um) and the tree is planned with their mean: the latest branch came to 2.64 ns on the trial placement, against 3.69 ns.
-     - runs/closure_1.rst, Trials after the pass; runs/closure_2.rst; the clock report on the routed layout
+     - Registers go to the band that contains them (three copies instead of eight on a trial). The insertion came from the clock wires' resistance: the tree was planned and routed on the platform's thin-layer value (2.49 ohm/um). Clock nets now route on Metal4 and Metal5 only (0.63 and 0.68 ohm/um) and the tree is planned with their mean: the latest branch came to 2.64 ns on the trial placement, against 3.69 ns. Routed and extracted, closure pass 2's tree has 3.328 ns insertion and 0.971 ns skew at the slow corner (a weight macro's clock pin latest); still open.
+     - runs/closure_1.rst, Trials after the pass; runs/closure_2.rst; ``make clock-report``
+   * - P15
+     - moderate, open
+     - The function constraints hold ``scan_en`` and ``test_mode`` by case analysis, and the electrical repair leaves constant nets alone, so the test enables of the clock gates, which the tree moves up to 2.4 mm from their driver, keep 3.3 to 4.4 ns of transition against 2.5 ns.
+     - ``repair_design`` with both ports free (``unset_case_analysis``) took the worst from 4.11 to 2.61 ns on the tree's database. Not yet in the flow's stages.
+     - runs/closure_2.rst; sign-off ``electrical``
+   * - P16
+     - serious, open
+     - The kit allows 2.5 ns of transition at the slow corner, so the repair leaves weak gates on long wires: the worst setup path of closure pass 2 (-1.98 ns) passes a ``nor4`` that drives 0.163 pF at 2.16 ns of transition (1.96 ns of delay).
+     - Repair to a tighter transition in the global route stage. Tried only in an ECO on the routed layout (1.0 ns), where 3,731 changed nets did not route clean.
+     - runs/closure_2.rst, ECO trial
+   * - P17
+     - moderate, open
+     - 105 ports meet logic with no buffer between (registered outputs, gates on the register port's inputs), which sign-off's ``electrical`` does not accept.
+     - Buffers at every port (``buffer_ports``); tried only in the ECO trial, not yet in the flow.
+     - sign-off ``electrical``
+   * - P18
+     - moderate, open
+     - The Liberty views' clock-to-output arcs of ``reg_rdata`` and ``reg_ack``, which now leave ``cfg_clk`` registers, lie 40 to 90 ps (5 to 9.5%) above the routed macro's at all three corners; every other arc agrees within 5%.
+     - Cause not found.
+     - ``make views-check``, runs/closure_2.rst

@@ -126,3 +126,26 @@ The pass ran every stage from synthesis to the final database in build/flow with
 The worst paths at the end run from ``u_input_stage/_1252_`` into 16 registers of the control unit, through a ``nor4`` that drives 0.163 pF with a transition of 2.16 ns (1.96 ns of delay) after a ``nand2`` at 0.76 ns. The kit allows 2.5 ns of transition, so the electrical repair left such nets alone.
 
 The test enables of the clock gates kept 3.3 to 4.4 ns of transition from the tree onward: the tree moves each gate to its registers, up to 2.4 mm from the buffer that drives the test enable (``fanout51365``, 20 loads from y = 241 to 2,661 um). The repair did not touch these nets, because the function constraints hold ``scan_en`` and ``test_mode`` by case analysis and the repair leaves constant nets alone. On the clock tree's database, ``repair_design`` with both ports free took the worst test enable from 4.11 to 2.61 ns; with the case analysis in place it did nothing, also when each gate's enable got a buffer of its own.
+
+Sign-off of this pass
+---------------------
+
+``make signoff SIGNOFF_ARGS=--record JOBS=12`` on the final database of this pass (commit eb2be4d). With signoff/pending still holding route 3's rows, the verdict was ``SIGNOFF FAIL``: 23 checks passed, and ``clocks``, ``routing``, ``rtl`` and ``lvs`` failed only because nothing failed under their pending rows any more (``nothing fails under the pending row moab_mud:clocks: remove the row``, and likewise for the other three). Those four rows are removed, and the other three carry this layout's figures; ``signoff run --record`` on the same database then gave ``SIGNOFF OPEN``, 27 checks passed and these 3 open (runs/signoff.rst):
+
+- ``antenna``: 6 nets (pins up to a ratio of 460 against 200), from 264 after detailed routing.
+- ``electrical``: 42 slew pins (worst 3.152 ns against 2.507 ns), 36 capacitance pins (worst 383.2 fF against 300 fF) at the slow corner, and ``port_buffers``: 105 ports meet logic with no buffer between.
+- ``slack``: setup -1.982 ns at the slow corner (185 endpoints, 108 ns in all), hold -0.079 ns at the fast corner (18 endpoints), recovery -0.031 ns (8 endpoints, the core reset into the combiner).
+
+``drc`` passes (2,426 s), and so do ``gatesim``, ``equiv``, ``crossings``, ``power``, ``ir``, ``grid``, ``rebuilt`` and the rest. The supply short of route 3 is gone (``routing`` and ``lvs`` pass), the clock slew limit is met (``clocks``), and the netlist matches the RTL by name (``rtl``).
+
+The project's own checks in the same run:
+
+- Clock report, slow corner: insertion 3.328 ns, skew 0.971 ns (latest a weight macro's ``A_CLK``), port spread 0.018 ns; insertion and skew fail. Fast corner: 1.438, 0.425 and 0.014 ns, passed. The tree was balanced to 2.603 ns on placement estimates; the routed tree is 0.7 ns later, and the weight macros' clock pins, which the balance pads on their own, are latest.
+- Liberty against the routed macro: failed at all three corners on the clock-to-output arcs of ``reg_rdata`` and ``reg_ack`` (38, 26 and 22 figures over 5% at slow, typical and fast, up to 9.5%; the view lies 30 to 90 ps above the macro). These outputs now leave registers on ``cfg_clk``; on route 3, where they came from ``clk`` registers, the same arcs agreed. The cause is not found yet. The other 897 to 922 figures a corner agree within 5%.
+- West and east pins: 37 of 37 pairs, passed. Abutted pair: setup 3.549 / 4.889 / 5.629 ns and hold 1.155 / 0.685 / 0.426 ns at slow / typical / fast, passed. Each views check failed on its bad input.
+- Scan shift through all five chains (2901, 2901, 2901, 2902 and 82 registers), the four-state simulation, the floorplan check (utilization 0.534) and the band check (pockets 55.9% against 55.1%) passed.
+
+ECO trial
+---------
+
+A second ECO stage was tried on this pass's routed database in a side folder: electrical repair to 1.0 ns of transition instead of the kit's 2.5 ns, with ``scan_en`` and ``test_mode`` free during the repair, 200 setup iterations instead of 100, buffers at every port (``buffer_ports``: 46 input and 100 output buffers), a hold margin of 0.05 ns and three antenna rounds. The repair found 896 slew misses at 1.0 ns and inserted 679 buffers, but setup moved only from -2.059 to -1.739 ns (the ECO's repair sees the new nets without parasitics, ``EST-0027``). 1,734 cells were new or resized and 3,731 nets had to be routed again, and the detailed router did not converge: 2,994 violations after its fourth iteration, 2,329 after its fifteenth. The trial was stopped there, and none of its changes is in the flow. The electrical fixes belong in the global route stage, where the router still routes every net afresh.

@@ -276,3 +276,66 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - closure_1.rst
+   * - clock tree trials 8
+     - the tree alone on place 8: gate taps, feed repeaters, clock wires as Metal4 and Metal5
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_2.rst
+   * - place 9
+     - placement with repair, banks in the north group
+     - -0.618
+     - -39.0
+     - -0.272 (ideal clocks)
+     - 1,738 (trial route, no tree)
+     -
+     -
+     - closure_2.rst
+   * - clock tree 9
+     - clock tree with repair, clocks on Metal4 and Metal5
+     - -0.619
+     - -48.5
+     - +0.044
+     -
+     -
+     -
+     - closure_2.rst
+   * - global route 9a
+     - global route with region adjustments over the channels, stopped
+     - -4.937 (before repair)
+     - -1702.0
+     - -0.754 fast
+     - 29,799
+     -
+     -
+     - closure_2.rst
+   * - route 9
+     - global route, detailed route, ECO and final (closure pass 2)
+     - -1.982
+     - -108.2
+     - -0.079 fast
+     - 0
+     - 0
+     - 1,714,488
+     - closure_2.rst
+   * - sign-off of route 9
+     - ``make signoff``; with route 3's pending rows SIGNOFF FAIL, then ``signoff run --record`` with this layout's rows
+     - -1.982
+     - -108.2
+     - -0.079 fast
+     - 0
+     - 0
+     - 1,714,488
+     - signoff.rst
+   * - ECO trial 9
+     - ECO on route 9 with 1.0 ns transition repair and port buffers, stopped in detailed route
+     - -1.739 (after repair, before routing)
+     -
+     -
+     -
+     - 2,329 (15th iteration)
+     -
+     - closure_2.rst

@@ -1,5 +1,40 @@
-First sign-off run
-==================
+Sign-off runs
+=============
+
+Route 9
+-------
+
+Route 9 is the layout of closure pass 2 (runs/closure_2.rst), built from commit 75ccd19. ``make signoff SIGNOFF_ARGS=--record JOBS=12`` at commit eb2be4d rebuilt the views and ran ``signoff run signoff/moab_mud.toml`` with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, and then the project's own checks. With route 3's rows still in signoff/pending the verdict was::
+
+    SIGNOFF FAIL moab_mud (not signed off): 23 passed; failed: rtl, routing, lvs, clocks; open: antenna, slack, electrical; not applicable: frozen, levels, faults, record
+
+The four failed checks failed only on their stale pending rows (``nothing fails under the pending row moab_mud:clocks: remove the row``, and likewise for ``routing``, ``rtl`` and ``lvs``). Those rows were removed and the other three rewritten with this layout's figures, and ``signoff run signoff/moab_mud.toml -j 12 --record`` was run again on the same database. It took 41 minutes, most of it in the DRC decks (2,436 s), and recorded runs/signoff.csv::
+
+    SIGNOFF OPEN moab_mud (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: frozen, levels, faults, record
+
+Passed: lock, rebuilt, design, bench, size, placement, coverage, structure, grid, crossings, macros, parasitics, corners, mutants, gatesim, clocks, constrained, exceptions, sdc, power, equiv, routing, ir, rtl, lvs, drc and goals. The DRC notes that density was not checked, DRC and LVS treat the SRAMs as black boxes, ``ir`` is static with ideal supplies on the TopMetal1 pins, and ``rtl`` rests 381 of 37,213 compare points on 20,000 random cycles.
+
+Open, each a row of signoff/pending::
+
+    OPEN  antenna      0 of 1 items passed, 118 s
+        fail nets: 6 nets break an antenna rule: win_data[37] on Metal4 at u_lane_array/g_lane[2].u_correlator/_3861_/A0 (ratio 262.68, at most 200.00), net51364 on Metal3 at u_lane_array/g_lane[0].u_lane/u_gate/u_cell/SCE (ratio 223.88, at most 200.00), ...
+    OPEN  electrical   10 of 19 items passed, 286 s
+        fail slew/func/slow_1p08V_125C: 42 pins over; worst place40828/A 3.152 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 36 pins over; worst u_lane_array/wire54800/X 383.2 fF (at most 300)
+        fail capacitance/func/fast_1p32V_m40C: 2 pins over; worst u_lane_array/g_lane[2].u_lane/u_weights/u_macro/A_DOUT[8] 71.31 fF (at most 64)
+        fail port_buffers: 105 ports meet logic with no buffer or pad between: cfg_rst_n, reg_ack, reg_addr[0], ...
+    OPEN  slack        35 of 39 items passed, 306 s
+        fail recovery/func/slow_1p08V_125C: -0.031168 ns (at least 0), u_core_reset_sync/_13_/Q to u_combiner/_20561_/RESET_B; 8 of 3946 endpoints miss
+        fail setup/func/slow_1p08V_125C: -1.9817 ns (at least 0), u_input_stage/_1252_/Q to u_control/_48888_/D; 185 of 23726 endpoints miss, by 108 ns in all
+        fail hold/func/fast_1p32V_m40C: -0.078734 ns (at least 0), u_lane_array/_1251_/Q to u_channel_est/_30131_/D; 18 of 23721 endpoints miss, by 0.3916 ns in all
+
+Figures recorded: setup slack -1.9817 ns, hold slack -0.078746 ns, 115,425 synthesized cells, 1,714,490 um2 of cells, 6,771,060 um of wire, 133 mW.
+
+The project's own checks of the first run (``make signoff``) are listed in runs/closure_2.rst, Sign-off of this pass: the clock report misses insertion and skew at the slow corner, the Liberty check misses on the ``cfg_clk`` outputs, and the pin, abutment, scan-shift, four-state, floorplan and band checks pass. The views and the own checks read the same database, so they were not run again.
+
+Route 3
+-------
+
 
 ``make signoff SIGNOFF_ARGS=--record JOBS=12`` on route 3 ran ``signoff run signoff/moab_mud.toml`` with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, and then the project's own checks. It took 53 minutes, most of it in the DRC decks, LVS and the netlist-against-RTL proof. The verdict before signoff/pending was written::
 
@@ -8,7 +43,7 @@ First sign-off run
 Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, power, ir, drc, corners, parasitics, sdc, constrained, exceptions and goals. The DRC notes that density was not checked, and LVS treats the SRAMs as black boxes.
 
 Misses
-------
+~~~~~~
 
 Each is a row of signoff/pending.
 
@@ -34,7 +69,7 @@ Each is a row of signoff/pending.
         fail registers: 114 of 11563 registers' next states differ from the RTL: u_combiner.sum_i[1][0], ...
 
 Diagnosis
----------
+~~~~~~~~~
 
 - Timing and electrical. The flow repairs slew, load and timing only at placement and after the tree, on placement estimates. The route stage's own figure after detailed routing was -4.16 ns, close to the -4.53 ns here (the finish stage's +0.60 ns is not to be used, route_3.rst). The routed wires between bands go round the macros through the channels, and the combiner, spread over three bands by the placer, has long nets between its parts (473 fF on one buffer); we have not measured their lengths. The copied clock gates' enable nets were never buffered after the gates moved to their registers, hence the 4.8 ns slew. The worst hold paths are inside correlator 1, between registers whose clocks differ by about 1.1 ns, and the clock slew of 402 ps is in the same correlator's tree. We think its gated tree spans two bands, which was not checked. Repair on global-route parasitics, and electrical repair after the tree's gate moves, are the next steps.
 - The short. The core grid connects the Metal1 rails straight up to TopMetal1, and at the south-west corner that via stack lands on Metal5 where a VSS strap of the Metal5 grid runs (a DRCFILL shape of VDD from 14.81 to 15.43 um against the strap from 13.32 to 15.12 um). We take the LVS short to be the same one, which was not checked further.
@@ -42,7 +77,7 @@ Diagnosis
 - RTL. Flop names of the combiner's arrays (rtl_check.rst).
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

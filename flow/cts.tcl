@@ -416,7 +416,14 @@ foreach sdc $::env(FLOW_SDC) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
+# The tree moves each clock gate to its registers, up to 2.4 mm from the
+# buffer that drives its test enable, and the case analysis on scan_en and
+# test_mode would keep the repair off those nets (3.3 to 4.4 ns of
+# transition on route 9), so both ports are free while it runs.
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+flow_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # BALANCE

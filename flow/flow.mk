@@ -36,6 +36,10 @@ ANTENNA_ITERATIONS ?= 2
 # much cell area on top of the scan netlist, and the core is sized for it.
 PLACE_GROWTH ?= 1.05
 
+# Transition limit, in ns at every corner, of the electrical repair in the
+# placement, clock tree and global route stages, below the kit's 2.5 ns.
+REPAIR_MAX_TRANSITION ?= 1.0
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -43,7 +47,7 @@ SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 export DESIGN_TOP FLOW_BUILD FLOW_THREADS SYNTH_PARAMETERS CLOCK_PERIOD_NS CORE_UTILIZATION \
-  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_GROWTH PLATFORM_DIR SRAM_DIR SRAM_MACROS \
+  CORE_ASPECT FLOW_SDC SHIFT_SDC ROUTING_LAYERS CLOCK_ROUTING_LAYERS PLACE_GROWTH REPAIR_MAX_TRANSITION PLATFORM_DIR SRAM_DIR SRAM_MACROS \
   GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW DROUTE_END_ITER ANTENNA_ITERATIONS
 export TMPDIR := /tmp
 
@@ -99,16 +103,16 @@ $(FLOW_BUILD)/gplace.digest: $(FLOW_BUILD)/grid.odb FORCE
 	$(call digest,$< flow/gplace.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC))
 
 $(FLOW_BUILD)/place.digest: $(FLOW_BUILD)/gplace.odb FORCE
-	$(call digest,$< flow/place.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC))
+	$(call digest,$< flow/place.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),REPAIR_MAX_TRANSITION)
 
 $(FLOW_BUILD)/groute.digest: $(FLOW_BUILD)/place.odb FORCE
 	$(call digest,$< flow/groute.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS)
 
 $(FLOW_BUILD)/cts.digest: $(FLOW_BUILD)/place.odb FORCE
-	$(call digest,$< flow/cts.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC CLOCK_ROUTING_LAYERS)
+	$(call digest,$< flow/cts.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),FLOW_SDC SHIFT_SDC CLOCK_ROUTING_LAYERS REPAIR_MAX_TRANSITION)
 
 $(FLOW_BUILD)/grt.digest: $(FLOW_BUILD)/cts.odb FORCE
-	$(call digest,$< flow/grt.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW)
+	$(call digest,$< flow/grt.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS ROUTE_MAX_OVERFLOW REPAIR_MAX_TRANSITION)
 
 $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/grt.odb FORCE
 	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS DROUTE_END_ITER)

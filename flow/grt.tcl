@@ -44,7 +44,13 @@ estimate_parasitics -global_routing
 flow_constraints $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 summary "global route"
+# As after the tree: the repair's transition limit, and scan_en and
+# test_mode free while it runs.
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+flow_constraints $::env(FLOW_SDC)
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 
 # SETUP REPAIR
 # A second pass may only remove buffers, size and swap pins, because the

@@ -9,7 +9,14 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # skips constant nets, which would leave scan_en driving every scan flop
 # (11,489 pins against a fanout limit of 8). The case analysis is lifted
 # while the buffer trees are built.
+# Sign-off wants a buffer at each port that switches (105 ports met logic
+# directly on route 9), so every port gets one first. The repair works to
+# REPAIR_MAX_TRANSITION (1.0 ns) rather than the kit's 2.5 ns: on route 9
+# the worst path passed a nor4 at 2.16 ns of transition (runs/closure_2.rst,
+# Closure pass 3 started).
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -149,3 +149,38 @@ ECO trial
 ---------
 
 A second ECO stage was tried on this pass's routed database in a side folder: electrical repair to 1.0 ns of transition instead of the kit's 2.5 ns, with ``scan_en`` and ``test_mode`` free during the repair, 200 setup iterations instead of 100, buffers at every port (``buffer_ports``: 46 input and 100 output buffers), a hold margin of 0.05 ns and three antenna rounds. The repair found 896 slew misses at 1.0 ns and inserted 679 buffers, but setup moved only from -2.059 to -1.739 ns (the ECO's repair sees the new nets without parasitics, ``EST-0027``). 1,734 cells were new or resized and 3,731 nets had to be routed again, and the detailed router did not converge: 2,994 violations after its fourth iteration, 2,329 after its fifteenth. The trial was stopped there, and none of its changes is in the flow. The electrical fixes belong in the global route stage, where the router still routes every net afresh.
+
+Closure pass 3 started
+----------------------
+
+The fixes for the electrical and setup misses of route 9 went into the stages before detailed routing, where the router still routes every net afresh, and were judged at global route on a copy of this pass's database (floorplan to global placement unchanged):
+
+- every port gets a buffer before the placement's electrical repair (``buffer_ports``: 87 input and 100 output buffers);
+- the electrical repair of the placement, clock tree and global route stages works to ``REPAIR_MAX_TRANSITION`` = 1.0 ns instead of the kit's 2.5 ns (at placement: 851 slew misses, 3,123 buffers in 923 nets, 661 cells resized);
+- the clock tree and global route stages lift the case analysis on ``scan_en`` and ``test_mode`` during that repair, as the placement stage already did, so the clock gates' test enables are repaired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route 9: setup WNS / TNS (ns)
+     - with the fixes: setup WNS / TNS (ns)
+     - hold WNS, fast (ns)
+   * - placement with repair
+     - -0.618 / -39.0
+     - -0.240 / -6.0
+     - -0.272 / -0.272 (ideal clocks)
+   * - clock tree with repair
+     - -0.619 / -48.5
+     - -0.332 / -6.2
+     - +0.044 / +0.044
+   * - global route, before repair
+     - -3.831 / -572.8
+     - -2.543 / -476.6
+     - -0.754 / -0.089
+   * - global route, after repair and a second route
+     - -1.816 / -227.0
+     - -1.062 / -111.3
+     - -0.005 / +0.032
+
+Both global routes have no overflow. After the global route stage's repair, no pin is over the kit's 2.5 ns transition (the worst is 1.45 ns, against the stage's own 1.0 ns), where route 9's stage left the test enables at up to 4.38 ns. The fixes are committed after route 9's sign-off, so ``make`` at the current commit builds this pass, not route 9, and its detailed route, ECO stage and sign-off have not run; the committed views are still route 9's.

@@ -43,8 +43,8 @@ The design is not signed off. Route 9 passes every sign-off check but three, eac
 
 Closure pass 2 fixed the north band's congestion (the placer did not see the sample banks and crowded the pockets between them: 88,041 overflow before, 0 now), the supply short, the clock slew, the register naming of the combiner, and cut the antenna nets from 189 to 6 and the setup miss from 4.53 to 1.98 ns (runs/closure_2.rst). Still open, with their causes:
 
-- Setup: weak gates on long wires within the kit's 2.5 ns transition limit (the worst path passes a `nor4` at 2.16 ns of transition). The repair should work to a tighter transition in the global route stage; an ECO trial that did so on the routed layout did not route clean.
-- Electrical: the clock gates' test enables are not repaired, because the function constraints hold `scan_en` and `test_mode` constant and the repair skips constant nets (a repair with both ports free fixed them on a trial), and the flow inserts no port buffers.
+- Setup: weak gates on long wires within the kit's 2.5 ns transition limit (the worst path passes a `nor4` at 2.16 ns of transition). An ECO trial that repaired to 1.0 ns on the routed layout did not route clean; the flow at the current commit repairs to 1.0 ns before detailed routing (below).
+- Electrical: the clock gates' test enables are not repaired, because the function constraints hold `scan_en` and `test_mode` constant and the repair skips constant nets and route 9's flow inserted no port buffers. Both are fixed in the flow at the current commit (below).
 - Clock tree: clock nets now route on Metal4 and Metal5 and the tree is planned with those layers' wire values (balanced to 2.60 ns on estimates), but the routed tree is 0.7 ns later, and the weight macros' clock pins are latest.
 - Hold: the antenna rounds reroute nets after the ECO's hold repair, which leaves 18 endpoints short at the fast corner.
 - The Liberty views' `cfg_clk` clock-to-output arcs lie 5 to 9.5% above the routed macro's; the cause is not found.

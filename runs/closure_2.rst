@@ -183,4 +183,4 @@ The fixes for the electrical and setup misses of route 9 went into the stages be
      - -1.062 / -111.3
      - -0.005 / +0.032
 
-Both global routes have no overflow. After the global route stage's repair, no pin is over the kit's 2.5 ns transition (the worst is 1.45 ns, against the stage's own 1.0 ns), where route 9's stage left the test enables at up to 4.38 ns. The fixes are committed after route 9's sign-off, so ``make`` at the current commit builds this pass, not route 9, and its detailed route, ECO stage and sign-off have not run; the committed views are still route 9's.
+Both global routes have no overflow. After the global route stage's repair, no pin is over the kit's 2.5 ns transition (the worst is 1.45 ns, against the stage's own 1.0 ns), where route 9's stage left the test enables at up to 4.38 ns. The detailed route of that copy ended with 0 violations, 188 nets over the antenna ratio (264 on route 9) and 6,925,468 um of wire. The fixes are committed after route 9's sign-off, so ``make`` at the current commit builds this pass, not route 9. Its ECO stage, final database and sign-off have not run, and the committed views are still route 9's.

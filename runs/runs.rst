@@ -339,12 +339,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 2,329 (15th iteration)
      -
      - closure_2.rst
-   * - place 10 to global route 10
-     - closure pass 3 started: port buffers, repair to 1.0 ns, test enables repaired; stopped after global route
-     - -1.062
+   * - place 10 to route 10
+     - closure pass 3 started: port buffers, repair to 1.0 ns, test enables repaired; stopped after detailed route (188 antenna nets)
+     - -1.062 (global route)
      - -111.3
      - +0.032 fast
      - 0
-     -
+     - 0
      -
      - closure_2.rst

@@ -49,7 +49,7 @@ Closure pass 2 fixed the north band's congestion (the placer did not see the sam
 - Hold: the antenna rounds reroute nets after the ECO's hold repair, which leaves 18 endpoints short at the fast corner.
 - The Liberty views' `cfg_clk` clock-to-output arcs lie 5 to 9.5% above the routed macro's; the cause is not found.
 
-The flow at the current commit goes further than route 9: every port gets a buffer, the electrical repair before detailed routing works to 1.0 ns of transition and repairs the test enables too. Judged at global route on a copy of route 9's database, setup after the stage's repair is -1.06 ns against route 9's -1.82 ns, and hold at the fast corner +0.03 ns (runs/closure_2.rst, Closure pass 3 started). That pass has not been routed or signed off, so `make signoff` at the current commit builds a new layout, whose views will differ from the committed ones until `make views-update`.
+The flow at the current commit goes further than route 9: every port gets a buffer, the electrical repair before detailed routing works to 1.0 ns of transition and repairs the test enables too. Judged at global route on a copy of route 9's database, setup after the stage's repair is -1.06 ns against route 9's -1.82 ns, and hold at the fast corner +0.03 ns, and its detailed route ends with 0 violations (runs/closure_2.rst, Closure pass 3 started). Its ECO stage and sign-off have not run, so `make signoff` at the current commit builds a new layout, whose views will differ from the committed ones until `make views-update`.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 9 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 

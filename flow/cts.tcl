@@ -98,10 +98,18 @@ proc nearest_band {inst} {
 # registers, with the same enable and test enable, and the copy drives that
 # band's registers only. Every gate then moves to the middle of the registers
 # it drives, because the placer left some gates hundreds of um from their
-# trees and the weak gate cell cannot drive that wire.
+# trees and the weak gate cell cannot drive that wire. An SRAM counts at its
+# clock pin: by the macro's corner, a gate of a weight macro's two clock pins
+# stood 350 um west of them (route 9).
+proc pin_corner {iterm} {
+  set inst [$iterm getInst]
+  set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  list [$box xMin] [$box yMin]
+}
+
 proc move_to_mean {inst pins} {
-  set xs [lmap iterm $pins {[[$iterm getInst] getBBox] xMin}]
-  set ys [lmap iterm $pins {[[$iterm getInst] getBBox] yMin}]
+  set xs [lmap iterm $pins {lindex [pin_corner $iterm] 0}]
+  set ys [lmap iterm $pins {lindex [pin_corner $iterm] 1}]
   $inst setLocation [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] \
     [expr {round([::tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
   $inst setPlacementStatus PLACED
@@ -361,6 +369,21 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# GATE DRIVERS AT THEIR GATES
+# The tree builder moves the root driver of each listed net to the root of
+# the tree it builds, which left the weak gate cell driving 220 to 510 um of
+# wire to its own driver: on route 9 a weight macro's gate took 0.92 ns and
+# its driver 0.48 ns, and that macro's clock pin came latest, at 3.33 ns
+# against 2.36 to 2.9 ns for the registers (runs/closure_3.rst). Each driver
+# goes back beside its gate, so that the strong cell drives the wire to the
+# tree.
+foreach net $gated_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set gate [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  $driver setLocation {*}[$gate getLocation]
+  $driver setPlacementStatus PLACED
+}
 
 # CLOCK FANOUT
 # The builder leaves a small gated net on its root buffer alone, up to 32

@@ -348,7 +348,7 @@ Timing budget at the slow corner
 - The period of 7.14 ns, less 0.25 ns of setup uncertainty and 5% derate, leaves about 6.4 ns for a register-to-register path, and about 5.5 ns of logic after clock-to-output and setup of a scan flop.
 - The SRAM read (clock to ``DOUT``) takes 5.0 to 5.6 ns, so every output bit goes straight into a flop by the macro's pins.
 - Port paths have 7.14 - 3.6 - 0.25 = 3.29 ns inside the block. The sample register sits by the west pins.
-- A signal between bands travels up to 3 mm, about 1 ns with repeaters. Where it feeds deep logic it is registered in the receiving unit first: the estimator registers the lanes' result bus, and the combiner registers the membership, settled numbers and resynchronization from the control unit.
+- A signal between bands travels up to 3 mm, about 1 ns with repeaters. Where it feeds deep logic it is registered in the receiving unit first: the estimator registers the lanes' result bus, and the combiner registers the membership, settled numbers and resynchronization from the control unit and the token from the estimator. The token and the control inputs are then one cycle late alike, so the combiner sees them in the same order as at its ports; a soft word leaves one cycle later than without the token register.
 - The lane's loop is the accumulator (one cycle). The multiplier may have two stages, because the turnaround from the last filter product to the first update product is at most 4 cycles. The update after the multiplier has no loop and may be pipelined.
 
 Floorplan

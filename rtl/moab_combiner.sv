@@ -68,6 +68,30 @@ module moab_combiner #(
   logic [SLOTS-1:0] settled_ok;        // settled check of the previous cycle
   logic [USERS-1:0] gap;
 
+  // TOKEN INPUTS
+  // The token comes from the estimator's registers across the back band, and
+  // its finger code fans out to the match of every accumulator, so it is
+  // registered here first, like the control inputs above. Both are then one
+  // cycle late alike, and their order is the same as at the ports.
+  logic             tok_valid;
+  logic [5:0]       tok_finger;
+  logic [4:0]       tok_number;
+  logic [33:0]      tok_v;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_valid <= 1'b0;
+    end else begin
+      tok_valid <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tok_finger <= token_finger;
+    tok_number <= token_number;
+    tok_v <= token_v;
+  end
+
   // TOKEN MATCH
   logic [47:0]      token_mask;
   logic [SLOTS-1:0] token_match;
@@ -76,13 +100,13 @@ module moab_combiner #(
   logic [18:0]      added_i;
   logic [18:0]      added_q;
 
-  assign token_mask = 48'(1) << token_finger;
+  assign token_mask = 48'(1) << tok_finger;
 
   always_comb begin
     matched_i = '0;
     matched_q = '0;
     for (int a = 0; a < SLOTS; a++) begin
-      token_match[a] = token_valid && open[a] && number[a] == token_number && |(owed[a] & token_mask[6*(a/ACCUMULATORS) +: 6]);
+      token_match[a] = tok_valid && open[a] && number[a] == tok_number && |(owed[a] & token_mask[6*(a/ACCUMULATORS) +: 6]);
       matched_i = matched_i | (token_match[a] ? sum_i[a] : 19'd0);
       matched_q = matched_q | (token_match[a] ? sum_q[a] : 19'd0);
     end
@@ -108,7 +132,7 @@ module moab_combiner #(
   always_ff @(posedge clk) begin
     add_base_i <= matched_i;
     add_base_q <= matched_q;
-    add_v <= token_v;
+    add_v <= tok_v;
   end
 
   assign added_i = add_base_i + 19'(signed'(add_v[16:0]));
@@ -116,7 +140,7 @@ module moab_combiner #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(token_valid && |add_slot));
+      assert (!(tok_valid && |add_slot));
     end
   end
 

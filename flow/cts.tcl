@@ -282,11 +282,15 @@ set leaves [build_node $tree $feed_net]
 
 # TAPS
 # Each band's register tap hangs on its trunk node and joins the tree
-# builder's list. Clock gates share taps of eight, in order of height, and
-# each tap sits at the mean position of its gates, so that the weak gate
-# cells see a sharp edge. No tree is built on these taps. Gate taps hang one
-# trunk level above the register taps, since a gate and its driver cost
-# about as much as that level and the first levels of a register tree.
+# builder's list. Clock gates share taps of up to eight, in order of height,
+# with at most 400 um of height between a tap's gates, and each tap sits at
+# the mean position of its gates, so that the weak gate cells see a sharp
+# edge. Taps of eight by height alone joined the estimator's gate in the
+# back band to lane gates 1.2 mm north, and that gate's tree set the balance
+# target (2.51 ns; 2.33 ns with the height bound). No tree is built on
+# these taps. Gate taps hang one trunk level above the register taps, since
+# a gate and its driver cost about as much as that level and the first
+# levels of a register tree.
 set tap_buffer [$db findMaster sg13g2_buf_16]
 set tap_nets {}
 set node_gates {}
@@ -317,13 +321,27 @@ foreach leaf $leaves {
   set y [on_site [lindex $bands $band] [$core yMin] $row_height]
   lappend tap_nets [tap "clock_tap_$band" $trunk_net $trunk_x $y [dict get $sinks "flop $band"]]
 }
+set gate_span 400
 set index 0
 dict for {trunk_net pins} $node_gates {
   set pins [lsort -command {apply {{a b} {
     expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}
   }}} $pins]
-  for {set first 0} {$first < [llength $pins]} {incr first 8} {
-    set chunk [lrange $pins $first [expr {$first + 7}]]
+  set chunks {}
+  set chunk {}
+  foreach iterm $pins {
+    set y [[[$iterm getInst] getBBox] yMin]
+    if {[llength $chunk] == 8 || ([llength $chunk] && $y - $low > $gate_span * $dbu)} {
+      lappend chunks $chunk
+      set chunk {}
+    }
+    if {![llength $chunk]} {
+      set low $y
+    }
+    lappend chunk $iterm
+  }
+  lappend chunks $chunk
+  foreach chunk $chunks {
     set xs [lmap iterm $chunk {[[$iterm getInst] getBBox] xMin}]
     set ys [lmap iterm $chunk {[[$iterm getInst] getBBox] yMin}]
     set x [on_site [expr {round([::tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] [$core xMin] $site_width]
@@ -351,12 +369,15 @@ foreach net $trunk_nets {
 
 # TREES
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold 8
-# sinks at most. Branches get a buffer every 150 um, which also keeps the
-# builder's upper levels within that limit. The trunk's own
-# rule is the only non-default one, because repair after the tree stops on
-# rules of the tree builder's (ODB-0445). Dummy loads are left out, since
-# they serve no function. The net names go over as plain text, because a Tcl
-# list braces the escaped names and the builder then misses them.
+# sinks at most. Branches get a buffer every 300 um: with one every 150 um,
+# the back band's trees (2,016 and 2,266 sinks) took about 1 ns below their
+# roots and set the balance target at 2.63 ns; at 300 um it is 2.51 ns on
+# the same placement. The clock fanout pass below keeps every level within
+# the limit. The trunk's own rule is the only non-default one, because
+# repair after the tree stops on rules of the tree builder's (ODB-0445).
+# Dummy loads are left out, since they serve no function. The net names go
+# over as plain text, because a Tcl list braces the escaped names and the
+# builder then misses them.
 set clock_nets [concat $tap_nets $gated_nets [list [[$block findBTerm cfg_clk] getNet]]]
 clock_tree_synthesis \
   -clk_nets [join [lmap net $clock_nets {$net getName}]] \
@@ -365,7 +386,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 \
+  -distance_between_buffers 300 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets

@@ -52,15 +52,27 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The routed wires are what sign-off reads, so the last slew, load, setup
 # and hold misses are repaired here on their extracted parasitics. Fill, if
-# any, goes first, so that new cells find room.
+# any, goes first, so that new cells find room. The electrical repair works
+# to REPAIR_MAX_TRANSITION, as in the stages before: the global route
+# stage's repair leaves no pin over it on its own parasitics, but once
+# routed and extracted 313 pins of closure pass 3 were over 1.0 ns, among
+# them the weak drivers of the worst setup paths (up to 1.77 ns). On route
+# 11 this repair resized 61 cells and added 21 buffers, and the 598 nets it
+# changed routed clean (runs/closure_3.rst). scan_en and test_mode are free
+# while it runs, as in the stages before. The hold margin is 0.05 ns, since
+# the antenna rounds route nets again after the hold repair (route 9: -0.079
+# ns at sign-off with 0.02 ns).
 remove_fillers
 global_route -start_incremental
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -max_iterations 100
 repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap" -max_iterations 60
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 flow_constraints $::env(SHIFT_SDC)
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 flow_constraints $::env(FLOW_SDC)
 
 # LEGALIZATION
@@ -123,6 +135,52 @@ for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {i
   set antenna_nets [ant::antenna_violation_count]
   puts "antennas after repair round $round: $antenna_nets nets"
 }
+# OPEN NETS
+# This stage's router can leave open a net whose pins it did not change: on
+# route 11 the clock trunk net of clock_trunk_2 lost 504 um of Metal4 along
+# the die's west edge, which the router did not count as a violation and the
+# finish stage's extraction found as three partly annotated drivers
+# (runs/closure_3.rst). An extraction in a session of its own lists such
+# drivers (flow/opens.tcl); their nets lose their wires and are routed again,
+# in two rounds at most, and the stage stops if any is still open.
+for {set round 1} {1} {incr round} {
+  write_db $out/eco_routed.odb
+  if {[catch {exec env EXTRACT_STAGE=eco_routed OPENS_FILE=$out/eco_opens.txt \
+        openroad -exit -no_init [file dirname [info script]]/opens.tcl > $out/opens_$round.log 2>@1} message]} {
+    error "open net check failed, see $out/opens_$round.log"
+  }
+  set handle [open $out/eco_opens.txt]
+  set open_nets {}
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "the open net check names $name/$pin, which this database lacks"
+    }
+    lappend open_nets [[$inst findITerm $pin] getNet]
+  }
+  close $handle
+  set open_nets [lsort -unique $open_nets]
+  puts "open nets after round [expr {$round - 1}]: [llength $open_nets] [lmap net $open_nets {$net getName}]"
+  if {![llength $open_nets]} break
+  if {$round > 2} {
+    error "[llength $open_nets] nets still open after two rounds of routing them again"
+  }
+  global_route -start_incremental
+  foreach net $open_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_opens.rpt -allow_congestion \
+    -congestion_iterations $::env(GROUTE_ITERATIONS)
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
+  check_antennas -report_file $reports/eco_antenna_opens_$round.rpt
+  set antenna_nets [ant::antenna_violation_count]
+}
+file delete $out/eco_routed.odb
+
 set violations 0
 if {[file exists $reports/eco_drc.rpt]} {
   set handle [open $reports/eco_drc.rpt]

@@ -118,7 +118,7 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/grt.odb FORCE
 	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS DROUTE_END_ITER)
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
+	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS REPAIR_MAX_TRANSITION)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))

@@ -180,25 +180,45 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P14
      - moderate, open
      - The clock script gives each register to the band with the nearest centre line, so registers at the top of a lane band went to the thin window band and each lane's gate was copied. The tree's insertion is 3.68 ns at the slow corner against 2.7 ns.
-     - Registers go to the band that contains them (three copies instead of eight on a trial). The insertion came from the clock wires' resistance: the tree was planned and routed on the platform's thin-layer value (2.49 ohm/um). Clock nets now route on Metal4 and Metal5 only (0.63 and 0.68 ohm/um) and the tree is planned with their mean: the latest branch came to 2.64 ns on the trial placement, against 3.69 ns. Routed and extracted, closure pass 2's tree has 3.328 ns insertion and 0.971 ns skew at the slow corner (a weight macro's clock pin latest); still open.
-     - runs/closure_1.rst, Trials after the pass; runs/closure_2.rst; ``make clock-report``
+     - Registers go to the band that contains them (three copies instead of eight on a trial). The insertion came from the clock wires' resistance: the tree was planned and routed on the platform's thin-layer value (2.49 ohm/um). Clock nets now route on Metal4 and Metal5 only (0.63 and 0.68 ohm/um) and the tree is planned with their mean: the latest branch came to 2.64 ns on the trial placement, against 3.69 ns. Routed and extracted, closure pass 2's tree has 3.328 ns insertion and 0.971 ns skew at the slow corner (a weight macro's clock pin latest). With P19 and P20 fixed, route 12 has 2.960 ns and 0.877 ns; the registers span 2.08 to 2.70 ns, and the clock pins of two weight macros, whose branches the balance padded on estimates, come 0.55 ns over the target. Still open.
+     - runs/closure_1.rst, Trials after the pass; runs/closure_2.rst; runs/closure_3.rst; ``make clock-report``
    * - P15
-     - moderate, open
+     - moderate
      - The function constraints hold ``scan_en`` and ``test_mode`` by case analysis, and the electrical repair leaves constant nets alone, so the test enables of the clock gates, which the tree moves up to 2.4 mm from their driver, keep 3.3 to 4.4 ns of transition against 2.5 ns.
-     - ``repair_design`` with both ports free (``unset_case_analysis``) took the worst from 4.11 to 2.61 ns on the tree's database. Not yet in the flow's stages.
-     - runs/closure_2.rst; sign-off ``electrical``
+     - ``repair_design`` runs with both ports free (``unset_case_analysis``) in every stage from placement to the ECO.
+     - sign-off ``electrical`` on route 12: no standard-cell pin over its limit; runs/closure_3.rst
    * - P16
-     - serious, open
+     - serious
      - The kit allows 2.5 ns of transition at the slow corner, so the repair leaves weak gates on long wires: the worst setup path of closure pass 2 (-1.98 ns) passes a ``nor4`` that drives 0.163 pF at 2.16 ns of transition (1.96 ns of delay).
-     - Repair to a tighter transition in the global route stage. Tried only in an ECO on the routed layout (1.0 ns), where 3,731 changed nets did not route clean.
-     - runs/closure_2.rst, ECO trial
+     - Every stage from placement to the ECO repairs to 1.0 ns (``REPAIR_MAX_TRANSITION``). The ECO's repair then changes few nets (598 on route 11, 884 on route 12 with the setup and hold repairs), which route clean; route 9's ECO trial at 1.0 ns changed 3,731 nets and did not.
+     - runs/closure_2.rst, ECO trial; runs/closure_3.rst (setup -0.779 ns on route 12)
    * - P17
-     - moderate, open
+     - moderate
      - 105 ports meet logic with no buffer between (registered outputs, gates on the register port's inputs), which sign-off's ``electrical`` does not accept.
-     - Buffers at every port (``buffer_ports``); tried only in the ECO trial, not yet in the flow.
-     - sign-off ``electrical``
+     - Every port gets a buffer before the placement's repair (``buffer_ports``).
+     - sign-off ``electrical`` (``port_buffers`` passes on route 12)
    * - P18
-     - moderate, open
+     - moderate
      - The Liberty views' clock-to-output arcs of ``reg_rdata`` and ``reg_ack``, which now leave ``cfg_clk`` registers, lie 40 to 90 ps (5 to 9.5%) above the routed macro's at all three corners; every other arc agrees within 5%.
-     - Cause not found.
-     - ``make views-check``, runs/closure_2.rst
+     - Gone on route 12, where every output leaves a port buffer (P17): all 935 figures a corner agree within 2.2%. That the buffers are the reason is inferred, not tested apart. On route 9 every output arc was offset, not only these: ``soft_data[0]`` reads 3.443 ns in the slow view against 3.356 ns on the routed macro, which passes only because the arc is long. The view's table at the output pin's own capacitance (0.095 pF) plus the load gives the view's figure, and its table rises 5.3 ns/pF at small loads where the routed macro rises 0.35 ns/pF. How the timing model treats an output driven over a long wire was not examined further.
+     - ``make views-check``, runs/closure_2.rst, runs/closure_3.rst
+   * - P19
+     - serious
+     - The tree builder moves the root driver of each listed net to the root of its tree, so every clock gate's buffer stood 225 to 514 um from its weak gate cell. On route 9 one weight macro's gate took 0.92 ns and its driver 0.48 ns, and that macro's clock pins were the latest sinks (3.33 ns; skew 0.97 ns against 0.6 ns). A gate of SRAM clock pins also stood at the macro's corner, 350 um from the pins.
+     - Each driver goes back beside its gate after the tree is built, and a gate of SRAM clock pins goes to the pins.
+     - runs/closure_3.rst; ``make clock-report`` on routes 11 and 12
+   * - P20
+     - serious
+     - The balance target is the latest branch, and it was set by the back band: the estimator's gate shared a tap with lane gates 1.2 mm north, and its tree and the back band's register tree (2,016 and 2,266 sinks) got a buffer every 150 um, about 1 ns below their roots. Every other branch is padded up to that target, so the insertion follows it (2.63 ns on estimates, 3.33 ns routed on route 9, against 2.7 ns).
+     - Gate taps serve gates within 400 um of height, and tree branches get a buffer every 300 um: target 2.33 ns on the same placement.
+     - runs/closure_3.rst; ``make clock-report`` on route 12
+   * - P21
+     - serious
+     - The estimator's token entered the combiner unregistered and ran through the finger decode, the match of all 16 accumulators and their select in one cycle, across the back band: -1.34 ns on closure pass 3's routed layout, 79 endpoints.
+     - The combiner registers the token at its input, as it does the control inputs; both are one cycle late alike.
+     - the bench (16 of 16, latency 174 cycles) and ``make mutants``; route 12
+   * - P22
+     - serious
+     - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
+     - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst

@@ -24,7 +24,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 140 MHz
-     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 9 it is 3.33 ns at the slow and 1.44 ns at the fast corner (extracted), with the sample port registers at 2.645 to 2.663 ns and 1.208 to 1.223 ns, which the chip's spine must match
+     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 12 it is 2.96 ns at the slow and 1.41 ns at the fast corner (extracted; the latest sinks are two weight macros' clock pins, the registers reach 2.70 ns), with the sample port registers at 2.411 to 2.434 ns and 1.102 to 1.118 ns, which the chip's spine must match
    * - ``cfg_clk``
      - 50 MHz
      - asynchronous to ``clk``; the block synchronizes every crossing itself
@@ -107,7 +107,7 @@ The hand-off is GDS, a LEF abstract, Liberty timing views at the slow, typical a
      - ``func.sdc``, ``shift.sdc``
      - copies of the mode constraints
 
-The parasitics are extracted once from the final database with the kit's rules and the technology LEF's via resistance, and the capacitance is scaled by 1.12 at the slow and 0.88 at the fast corner. On route 3 this setup gave the same worst paths and slacks as the sign-off run at all three corners (runs/timing_agreement.rst), and on route 9 the finish stage's worst setup and hold paths equal sign-off's.
+The parasitics are extracted once from the final database with the kit's rules and the technology LEF's via resistance, and the capacitance is scaled by 1.12 at the slow and 0.88 at the fast corner. On route 3 this setup gave the same worst paths and slacks as the sign-off run at all three corners (runs/timing_agreement.rst), and on routes 9 and 12 the finish stage's worst setup and hold paths equal sign-off's.
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -178,7 +178,7 @@ If the clock of ``b`` arrives later than that of ``a`` by some offset, hold slac
 Results
 ~~~~~~~
 
-The figures below are from ``make views-check`` on route 9, the layout of closure pass 2 (runs/closure_2.rst), which is routed but not timing-closed.
+The figures below are from ``make views-check`` on route 12, the layout of closure pass 3 (runs/closure_3.rst), which is routed but not timing-closed.
 
 .. list-table:: Abutted pair
    :header-rows: 1
@@ -189,22 +189,22 @@ The figures below are from ``make views-check`` on route 9, the layout of closur
      - latest clock-to-output
      - added uncertainty
    * - slow
-     - 3.549 ns
-     - 1.155 ns
-     - 4.499 ns
-     - 0.225 ns
+     - 4.049 ns
+     - 0.912 ns
+     - 3.731 ns
+     - 0.187 ns
    * - typical
-     - 4.889 ns
-     - 0.685 ns
-     - 2.797 ns
-     - 0.140 ns
+     - 5.153 ns
+     - 0.528 ns
+     - 2.359 ns
+     - 0.118 ns
    * - fast
-     - 5.629 ns
-     - 0.426 ns
-     - 1.848 ns
-     - 0.092 ns
+     - 5.759 ns
+     - 0.316 ns
+     - 1.591 ns
+     - 0.080 ns
 
-The clock of ``b`` may thus arrive from 3.55 ns before to 0.43 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
+The clock of ``b`` may thus arrive from 4.05 ns before to 0.32 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
 
 .. list-table:: Views against the routed database
    :header-rows: 1
@@ -215,15 +215,15 @@ The clock of ``b`` may thus arrive from 3.55 ns before to 0.43 ns after that of 
      - largest difference that passed
    * - slow
      - 935
-     - 38, clock-to-output of ``reg_rdata`` and ``reg_ack`` (up to 9.5%, ``reg_rdata[21]`` rise)
-     - 4.65% (``reg_rdata[14]`` latest rise)
+     - 0
+     - 1.98% (capacitance of ``test_mode``)
    * - typical
      - 935
-     - 26, the same outputs (up to 9.5%)
-     - 4.76% (``reg_rdata[18]`` latest rise)
+     - 0
+     - 2.02% (the same)
    * - fast
      - 935
-     - 22, the same outputs (up to 7.9%)
-     - 4.54% (``reg_rdata[17]`` latest fall)
+     - 0
+     - 2.20% (the same)
 
-The views miss on the register port's outputs only: ``reg_rdata`` and ``reg_ack`` now leave registers on ``cfg_clk``, and their clock-to-output in the view lies 30 to 90 ps above the routed macro's. The cause is not found, so the chip should not rely on those arcs by more than that. The sample pins of the LEF pass ``check_pins.py`` (37 pairs), and every sample-bus figure agrees within the limit, so the pair's figures above do not rest on the missed arcs.
+Every figure agrees within the limit. On route 9, whose outputs left flops over long wires, the clock-to-output arcs of ``reg_rdata`` and ``reg_ack`` lay 30 to 90 ps (up to 9.5%) above the routed macro's; route 12 has a buffer at every port, and those misses are gone (runs/closure_3.rst). The sample pins of the LEF pass ``check_pins.py`` (37 pairs).

@@ -98,3 +98,14 @@ After the netlist changes
     85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
 The survivors are 10 (new, above), 12, 21, 95, 103 and 109. Lines 99.6% and branches 99.2%, as before, and the bench runs took 3.7 s together.
+
+After the token register
+------------------------
+
+The combiner now registers the estimator's token at its input (runs/closure_3.rst). ``make mutants JOBS=4`` on that RTL (commit 7099f78) drew a new set::
+
+    PASS  mutants      2 of 2 items passed, 332 s
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The survivors are 10, 12, 22, 95, 103 and 109. Mutant 22 is the sign of lane 1's code-sum term inverted (``op_negate``), the mutant numbered 21 in the draw above, and equivalent for the same reason; the others are the ones above. Lines 99.6% and branches 99.2% (1,023 of 1,027 and 358 of 361), the bench 16 of 16 with a longest latency of 174 cycles.

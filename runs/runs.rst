@@ -348,3 +348,30 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_2.rst
+   * - route 11
+     - closure pass 3 with gate drivers beside their gates (160b586), through the ECO; the finish stage stopped on an open clock trunk net; open nets routed again and finished in a side folder
+     - -0.516 (final, side folder)
+     - -8.7
+     - -0.027 fast
+     - 0
+     - 0
+     - 1,734,917
+     - closure_3.rst
+   * - route 12
+     - synthesis to final at 650f127 with the ECO stage of c9df5d4 (token register, gate taps, 300 um tree buffers, 1.0 ns ECO repair, open net check)
+     - -0.779
+     - -19.4
+     - -0.046 fast
+     - 0
+     - 0
+     - 1,741,555
+     - closure_3.rst
+   * - sign-off of route 12
+     - ``make signoff``, then ``signoff run --record`` with signoff/pending rewritten: SIGNOFF OPEN, 27 passed, open antenna, slack, electrical
+     - -0.779 (sign-off)
+     - -19.4 (sign-off)
+     - -0.046 fast (sign-off)
+     -
+     - 0, DRC deck passed
+     - 1,741,560
+     - signoff.rst, closure_3.rst

@@ -1,16 +1,16 @@
 name,figure,value
-moab_mud,bench_latency_cycles_max,173
+moab_mud,bench_latency_cycles_max,174
 moab_mud,bench_soft_symbols_per_kcycle,13.714
-moab_mud,cell_area_um2,1.71449e+06
+moab_mud,cell_area_um2,1.74156e+06
 moab_mud,core_area_um2,4.00938e+06
 moab_mud,die_area_um2,4.1137e+06
-moab_mud,excepted_endpoints,15146
+moab_mud,excepted_endpoints,15152
 moab_mud,exceptions,20
-moab_mud,hold_slack_ns,-0.078746
+moab_mud,hold_slack_ns,-0.045678
 moab_mud,max_delays_ns,81.42
 moab_mud,period_ns,7.14
-moab_mud,power_mw,132.995
-moab_mud,setup_slack_ns,-1.9817
-moab_mud,synth_cells,115425
-moab_mud,timed_endpoints,55565
-moab_mud,wire_length_um,6.77106e+06
+moab_mud,power_mw,132.336
+moab_mud,setup_slack_ns,-0.779217
+moab_mud,synth_cells,115577
+moab_mud,timed_endpoints,55753
+moab_mud,wire_length_um,6.87103e+06

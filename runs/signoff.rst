@@ -1,6 +1,29 @@
 Sign-off runs
 =============
 
+Route 12
+--------
+
+Route 12 is the layout of closure pass 3 (runs/closure_3.rst), built from commit 650f127 with the ECO stage of commit c9df5d4. ``make signoff JOBS=12`` rebuilt the views and ran ``signoff run signoff/moab_mud.toml`` with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, and then the project's own checks. With route 9's three rows still in signoff/pending the verdict was::
+
+    SIGNOFF FAIL moab_mud (not signed off): 27 passed; failed: record; open: antenna, slack, electrical; not applicable: frozen, levels, faults
+
+``record`` failed because two figures moved beyond their tolerance from the recorded route 9: setup slack -0.779 against -1.982 ns, and excepted endpoints 15,152 against 15,146. The three pending rows were rewritten with route 12's figures and ``signoff run signoff/moab_mud.toml --record -j 12`` was run on the same database (its own output folder). The DRC decks took 2,294 s of it. It recorded runs/signoff.csv::
+
+    SIGNOFF OPEN moab_mud (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: frozen, levels, faults, record
+
+Passed: lock, rebuilt, design, bench, size, placement, coverage, structure, grid, crossings, macros, parasitics, corners, mutants, gatesim, clocks, constrained, exceptions, sdc, power, equiv, routing, ir, rtl, lvs, drc and goals. As on route 9, the DRC notes that density was not checked, DRC and LVS treat the SRAMs as black boxes, ``ir`` is static with ideal supplies on the TopMetal1 pins (0.07% and 0.06% drop), and ``rtl`` rests 381 of 11,808 registers on random cycles.
+
+Open, each a row of signoff/pending with its figure and cause:
+
+- ``slack``: setup -0.779 ns at the slow corner (91 of 23,818 endpoints, 19.4 ns in all), worst ``u_combiner/_20651_`` into the emit registers; hold -0.046 ns at the fast corner (2 endpoints, ``u_lane_array/_1246_`` into ``u_channel_est/_30126_``). Recovery passes (route 9: -0.031 ns).
+- ``electrical``: 4 SRAM pins over the macros' own limits (``A_WEN`` of sample banks 0 and 1, 0.609 against 0.595 ns; ``A_DOUT[6]`` and ``A_DOUT[9]`` of lane 2's weight macro, 79.8 and 75.9 against 64 fF). No standard-cell pin and no port (route 9: 42 slew, 36 capacitance pins, 105 ports without buffer).
+- ``antenna``: 2 nets (route 9: 6).
+
+Figures recorded: setup slack -0.779217 ns, hold slack -0.045678 ns, 115,577 synthesized cells, 1,741,560 um2 of cells, 6,871,030 um of wire, 132.3 mW, 55,753 timed endpoints.
+
+The project's own checks of the first run are listed in runs/closure_3.rst, Sign-off of route 12: the clock report misses insertion (2.960 ns) and skew (0.877 ns) at the slow corner; the Liberty, pin, abutment, scan-shift, four-state, floorplan and band checks pass.
+
 Route 9
 -------
 

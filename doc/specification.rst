@@ -207,7 +207,7 @@ The combiner keeps, for each user, two accumulators at ``LANES`` = 4 (three at `
 - Results. A result of finger f for symbol n is added to the open accumulator with that number if f is owed there, and f is cleared from the mask. A result that finds no such accumulator is discarded.
 - Completion. A symbol is complete when its owed mask is empty and every enabled finger of the user has ``last_n`` set and not below n, so no further member can join. Members therefore depend only on window ends, never on when results arrive.
 - Order. A user's symbols leave in number order. A complete symbol waits while an older symbol of the user is still open.
-- Output. A complete symbol is written into the 16-word FIFO with the user's gap flag, which is then cleared. If the FIFO is full, the symbol is dropped instead (gap flag, counter). When several users complete in one cycle, the lowest user number goes first and the others wait.
+- Output. A complete symbol is written into the 16-word FIFO with the user's gap flag, which is then cleared. If the FIFO is full, the symbol is dropped instead (gap flag, counter). When several users complete in one cycle, the lowest user number goes first and the others wait. A symbol is written one cycle after it is found complete, and only if it is still complete then: the order compare, the choice among all accumulators and the select of the sums take a cycle each. A user therefore sends at most one symbol every two cycles, far above its rate.
 
 A disabled finger stays owed in every symbol for which its window ended while it was enabled, so disabling a finger neither reorders nor drops symbols. Four lanes clear every window within 432 cycles plus the job latency, and a user's windows end within one symbol of each other, so two accumulators suffice at ``LANES`` = 4.
 
@@ -348,7 +348,7 @@ Timing budget at the slow corner
 - The period of 7.14 ns, less 0.25 ns of setup uncertainty and 5% derate, leaves about 6.4 ns for a register-to-register path, and about 5.5 ns of logic after clock-to-output and setup of a scan flop.
 - The SRAM read (clock to ``DOUT``) takes 5.0 to 5.6 ns, so every output bit goes straight into a flop by the macro's pins.
 - Port paths have 7.14 - 3.6 - 0.25 = 3.29 ns inside the block. The sample register sits by the west pins.
-- A signal between bands travels up to 3 mm, about 1 ns with repeaters. Where it feeds deep logic it is registered in the receiving unit first: the estimator registers the lanes' result bus, and the combiner registers the membership, settled numbers and resynchronization from the control unit and the token from the estimator. The token and the control inputs are then one cycle late alike, so the combiner sees them in the same order as at its ports; a soft word leaves one cycle later than without the token register.
+- A signal between bands travels up to 3 mm, about 1 ns with repeaters. Where it feeds deep logic it is registered in the receiving unit first: the estimator registers the lanes' result bus, and the combiner registers the membership, settled numbers and resynchronization from the control unit and the token from the estimator. The token and the control inputs are then one cycle late alike, so the combiner sees them in the same order as at its ports; a soft word leaves one cycle later than without the token register, and one more for the registered completion test (Combiner rules).
 - The lane's loop is the accumulator (one cycle). The multiplier may have two stages, because the turnaround from the last filter product to the first update product is at most 4 cycles. The update after the multiplier has no loop and may be pipelined.
 
 Floorplan

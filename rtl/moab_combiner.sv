@@ -218,11 +218,43 @@ module moab_combiner #(
     end
   end
 
+  // The grant takes the cycle after the ready test, because the order
+  // compare, the priority over every accumulator and the select of the sums
+  // do not fit one cycle together. An accumulator that was ready in the
+  // previous cycle is granted if it is still open and settled and its user
+  // has no member strobe and there is no resynchronization. Nothing else that
+  // the ready test reads can change in between: its owed fingers change only
+  // with a token (owed not zero) or a member strobe (excluded the cycle
+  // before), and no older accumulator of its user can open without a member
+  // strobe. A candidate is therefore ready in both cycles (asserted below).
+  logic [SLOTS-1:0] ready_last;
+  logic [SLOTS-1:0] candidate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_last <= '0;
+    end else begin
+      ready_last <= ready;
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < SLOTS; a++) begin
+      candidate[a] = ready_last[a] && open[a] && settled_ok[a] && !member_any[a/ACCUMULATORS] && !resync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((candidate & ~ready) == '0);
+    end
+  end
+
   always_comb begin
     grant = '0;
     grant_any = 1'b0;
     for (int a = 0; a < SLOTS; a++) begin
-      if (ready[a] && !grant_any) begin
+      if (candidate[a] && !grant_any) begin
         grant[a] = 1'b1;
         grant_any = 1'b1;
       end

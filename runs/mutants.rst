@@ -109,3 +109,16 @@ The combiner now registers the estimator's token at its input (runs/closure_3.rs
     85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
 The survivors are 10, 12, 22, 95, 103 and 109. Mutant 22 is the sign of lane 1's code-sum term inverted (``op_negate``), the mutant numbered 21 in the draw above, and equivalent for the same reason; the others are the ones above. Lines 99.6% and branches 99.2% (1,023 of 1,027 and 358 of 361), the bench 16 of 16 with a longest latency of 174 cycles.
+
+Combiner completion test registered
+-----------------------------------
+
+``make mutants JOBS=4`` after the combiner's grant was moved to the cycle after the completion test (Combiner rules in the specification): bench 16 of 16, longest latency 175 cycles (one more), soft symbols 13.714 per 1000 cycles; lines 99.6% (1,034 of 1,038) and branches 99.2% (362 of 365); mutants 27 of 30 in the draw ``all`` and 16 of 20 in the draw ``control`` with one more proved equivalent (96). The draws change with the netlist, so the numbers are not those of the draws above.
+
+The survivors are 10, 12 and 22 (as above), 95 (``u_busy_sync.meta`` stuck at 0, as above), and three new ones:
+
+- 103: ``settled_ok`` of accumulator 15 stuck at 1 in the grant's candidate term. The term is there because the settled test could in principle fall between the completion test and the grant, for example when a finger of an idle user is enabled in that cycle; no bench run makes it fall there, so the mutant lives. It is not equivalent. The assertion beside the candidate (a candidate is ready in both cycles) would fire on it. A bench case that enables a finger of an idle user one cycle after that user's symbol is found complete is still to be written.
+- 104: ``resync || enable_off[f]`` stuck at 0 as the condition that clears ``last_number`` in the control unit. Not analysed yet.
+- 110: the slot compare in the control unit's ``reading`` term stuck at 1. Not analysed yet.
+
+The assertion that a candidate is ready in both cycles was seen to fire in five bench runs when the candidate's ``open`` term was left out (a trial edit, not kept).

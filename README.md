@@ -18,7 +18,7 @@ Route 12 is the layout of closure pass 3 (runs/closure_3.rst), built by `make` f
 | hold at every corner | no negative slack | -0.046 ns at the fast corner, 2 endpoints (missed); 170 hold cells in the final netlist against the plan's 350 | as above |
 | flow timing against sign-off | same worst paths, within 2% of the period | the final stage's -0.779 / -0.046 ns and endpoints equal sign-off's | runs/closure_3.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | `make bench`, run `workload`, 7099f78 |
-| longest window-to-soft-word latency | none, it shows the scheduling margin | 174 cycles (one more since the combiner registers the token) | as above |
+| longest window-to-soft-word latency | none, it shows the scheduling margin | 174 cycles on route 12's RTL; 175 since the registered completion test (runs/mutants.rst) | as above |
 | bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation | runs/mutants.rst |
 | coverage, in CI | 90% of lines and branches | 99.6% and 99.2% | runs/mutants.rst |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (survivor 10 taken to be equivalent, not proved) | `make mutants`, 7099f78 |
@@ -48,6 +48,8 @@ Closure pass 3 took setup from -1.98 to -0.78 ns, hold from -0.079 to -0.046 ns,
 - The ECO stage's detailed router leaves a clock trunk net open without counting a violation (route 11 and route 12); the stage now finds such nets by extraction and routes them again, but the router's cause is not known.
 - Hold at the fast corner: 2 endpoints into the estimator, 46 ps short, after the antenna rounds.
 - Antennas: 2 nets left after two rounds of diodes.
+
+After route 12 the combiner's grant was moved to the cycle after its completion test, which takes the number compare, the priority among the 16 accumulators and the select of the sums out of one cycle: the cause of route 12's worst setup path (specification, Combiner rules). The bench passes (latency 175 cycles) and the mutant scores stay above their limits (runs/mutants.rst), but this netlist has not been placed or routed: `make` at this commit builds it, not route 12, and the committed views and runs/signoff.csv are route 12's, so `rebuilt` and `record` are expected to differ on a rebuild until it is routed and signed off.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 12 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 

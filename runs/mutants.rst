@@ -121,4 +121,4 @@ The survivors are 10, 12 and 22 (as above), 95 (``u_busy_sync.meta`` stuck at 0,
 - 104: ``resync || enable_off[f]`` stuck at 0 as the condition that clears ``last_number`` in the control unit. Not analysed yet.
 - 110: the slot compare in the control unit's ``reading`` term stuck at 1. Not analysed yet.
 
-The assertion that a candidate is ready in both cycles was seen to fire in five bench runs when the candidate's ``open`` term was left out (a trial edit, not kept).
+The assertion that a candidate is ready in both cycles was seen to fire when the candidate's ``open`` term was left out (a trial edit, not kept): no bench run passed, and each failure read was the assertion.

@@ -222,3 +222,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
      - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
      - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst
+   * - P23
+     - serious
+     - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
+     - The completion test is registered and the grant is taken from it a cycle later, with the terms that can change in between (open, settled, member strobe, resynchronization) tested again; an assertion holds that a candidate is ready in both cycles.
+     - the bench (16 of 16, latency 175 cycles), the assertion seen to fire on a trial edit, ``make mutants`` (runs/mutants.rst). Not yet placed or routed; the second path of route 12 (the input stage's ``chip_antenna`` register into 16 control registers, -0.556 ns) has no fix yet.

@@ -269,8 +269,8 @@ All on ``clk``. A strobe is high for one cycle.
      - ``wr_valid[a]``, ``wr_addr[a][7:0]``, ``wr_odd[a]``, ``wr_data[a][31:0]``; back ``wr_ready[a]``
      - write of antenna a, performed in a cycle with both valid and ready. ``wr_ready[a]`` is low while antenna a's banks are read.
    * - input stage, control
-     - ``chip_written``, ``chip_antenna``, ``chip_index[8:0]``, ``chip_full``; ``resync``; ``align_error``, ``parity_error``, ``sample_overflow``, ``running``
-     - write event strobe, resynchronization strobe, error strobes, level
+     - ``chip_event[1:0]``, ``chip_index[8:0]``, ``chip_full``; ``resync``; ``align_error``, ``parity_error``, ``sample_overflow``, ``running``
+     - write event strobe, one bit per antenna and decoded in the input stage's register so that the 48 fingers' window-end tests start from a register of their own antenna; resynchronization strobe, error strobes, level
    * - control, sample store and lanes
      - ``job_valid``, ``job_lane[1:0]``, ``job_finger[5:0]``, ``job_antenna``, ``job_first_chip[8:0]``, ``job_phase``, ``job_number[4:0]``, ``job_code[15:0]``, ``job_restart_weights``, ``job_restart_estimate``, ``job_h_init[15:0]``
      - job strobe at the first cycle of lane ``job_lane``'s slot; the sample store and the lanes take their timing from it

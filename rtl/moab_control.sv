@@ -14,8 +14,7 @@ module moab_control #(
   output logic [31:0] core_rdata,
 
   // Input stage
-  input  logic        chip_written,
-  input  logic        chip_antenna,
+  input  logic [1:0]  chip_event,     // chip written, one bit per antenna
   input  logic [8:0]  chip_index,
   input  logic        chip_full,
   input  logic        resync,
@@ -268,7 +267,7 @@ module moab_control #(
     for (int f = 0; f < FINGERS; f++) begin
       logic [8:0] end_chip;
       end_chip         = active_end[f];
-      antenna_event[f] = chip_written && chip_antenna == antenna_of(f);
+      antenna_event[f] = chip_event[antenna_of(f)];
       number[f]  = chip_index[8:4] - end_chip[8:4];
       hit[f]     = antenna_event[f] && active_enable[f] && chip_index[3:0] == end_chip[3:0];
       advance[f] = hit[f] && (!last_valid[f] || later(number[f], last_number[f]));

@@ -17,8 +17,7 @@ module moab_input_stage (
   input  logic [1:0]       wr_ready,
 
   // Events for the scheduler
-  output logic             chip_written,
-  output logic             chip_antenna,
+  output logic [1:0]       chip_event,     // chip written, one bit per antenna
   output logic [8:0]       chip_index,
   output logic             chip_full,
   output logic             resync,
@@ -223,8 +222,7 @@ module moab_input_stage (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chip_written    <= 1'b0;
-      chip_antenna    <= 1'b0;
+      chip_event      <= 2'b00;
       chip_index      <= 9'd0;
       chip_full       <= 1'b0;
       resync          <= 1'b0;
@@ -232,9 +230,11 @@ module moab_input_stage (
       parity_error    <= 1'b0;
       sample_overflow <= 1'b0;
     end else begin
-      chip_written    <= report;
+      // Decoded here, so that the 48 fingers' window-end tests in the
+      // control unit start from a register of their own antenna.
+      chip_event[0]   <= report && !report_antenna;
+      chip_event[1]   <= report && report_antenna;
       if (report) begin
-        chip_antenna <= report_antenna;
         chip_index   <= buffer_chip[report_antenna];
         chip_full    <= buffer_full[report_antenna];
       end

@@ -64,8 +64,7 @@ module moab_mud #(
   logic [1:0]       wr_odd;
   logic [1:0][31:0] wr_data;
   logic [1:0]       wr_ready;
-  logic             chip_written;
-  logic             chip_antenna;
+  logic [1:0]       chip_event;
   logic [8:0]       chip_index;
   logic             chip_full;
   logic             resync;
@@ -86,8 +85,7 @@ module moab_mud #(
     .wr_odd          (wr_odd),
     .wr_data         (wr_data),
     .wr_ready        (wr_ready),
-    .chip_written    (chip_written),
-    .chip_antenna    (chip_antenna),
+    .chip_event      (chip_event),
     .chip_index      (chip_index),
     .chip_full       (chip_full),
     .resync          (resync),
@@ -159,8 +157,7 @@ module moab_mud #(
     .core_wdata           (core_wdata),
     .core_done            (core_done),
     .core_rdata           (core_rdata),
-    .chip_written         (chip_written),
-    .chip_antenna         (chip_antenna),
+    .chip_event           (chip_event),
     .chip_index           (chip_index),
     .chip_full            (chip_full),
     .resync               (resync),

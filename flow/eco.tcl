@@ -59,14 +59,18 @@ foreach inst [$block getInsts] {
 # them the weak drivers of the worst setup paths (up to 1.77 ns). On route
 # 11 this repair resized 61 cells and added 21 buffers, and the 598 nets it
 # changed routed clean (runs/closure_3.rst). scan_en and test_mode are free
-# while it runs, as in the stages before. The hold margin is 0.05 ns, since
+# while it runs, as in the stages before. The repair keeps 10% of margin on
+# slew and load, as in the global route stage: route 12 came out of this
+# stage with two SRAM write enables at 0.609 ns against the macro's 0.595 ns
+# and two weight macro data outputs at 76 and 80 fF against 64 fF, after the
+# antenna and open net rounds had routed nets again. The hold margin is 0.05 ns, since
 # the antenna rounds route nets again after the hold repair (route 9: -0.079
 # ns at sign-off with 0.02 ns).
 remove_fillers
 global_route -start_incremental
 set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -max_iterations 100
 repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap" -max_iterations 60

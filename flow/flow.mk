@@ -29,8 +29,9 @@ ROUTE_MAX_OVERFLOW ?= 100000
 DROUTE_END_ITER ?= 20
 
 # Rounds of antenna repair in the ECO stage, each followed by detailed
-# routing of the nets that got a diode.
-ANTENNA_ITERATIONS ?= 2
+# routing of the nets that got a diode. Route 12 went from 236 nets to 16
+# and 2 in two rounds, and signed off with those 2, so there is a third.
+ANTENNA_ITERATIONS ?= 3
 
 # Placement repair (resizing, electrical and hold buffers) added about this
 # much cell area on top of the scan netlist, and the core is sized for it.

@@ -28,6 +28,69 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $::env(GROUTE_ITERATIONS)
 
+# SRAM CLOCK PINS ON GLOBAL ROUTES
+# The tree stage pads each SRAM clock pin to the latest register on
+# placement estimates. Routed, the weight macros' pins of route 12 came
+# about 0.5 ns later than that estimate and set both the insertion (2.96
+# ns) and the skew (0.88 ns) of the slow corner (runs/closure_3.rst): the
+# macros block the lower metals and clock nets keep to Metal4 and Metal5,
+# so the routes to these pins are longer than the estimate. On the global
+# routes, which honour the same layers, each pin that is later than the
+# latest register gives back pad buffers from its end of the chain, one at
+# a time while the pin stays at least half a stage later than the target,
+# and the changed nets are routed again.
+estimate_parasitics -global_routing
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins $iterm
+    }
+  }
+}
+set macro_pin_names [lmap iterm $macro_clock_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+set register_late 0.0
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[get_full_name $pin] in $macro_pin_names} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $register_late} {
+    set register_late $arrival
+  }
+}
+if {$register_late <= 0.0} {
+  error "no register clock arrival found for the SRAM clock pin balance"
+}
+global_route -start_incremental
+set trimmed 0
+foreach iterm $macro_clock_pins name $macro_pin_names {
+  set late [get_property [get_pins $name] arrival_max_rise]
+  set excess [expr {$late - $register_late}]
+  set load_pin [get_pins $name]
+  while {$excess > 0.0} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
+    set pad [$driver getInst]
+    set stage [expr {[get_property $load_pin arrival_max_rise] - [get_property [get_pins "[$pad getName]/A"] arrival_max_rise]}]
+    if {$excess < $stage / 2.0} break
+    set old_net [$iterm getNet]
+    set feed [[$pad findITerm A] getNet]
+    if {[llength [$old_net getITerms]] != 2} break
+    $iterm disconnect
+    $iterm connect $feed
+    set load_pin [get_pins "[$pad getName]/A"]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $old_net
+    set excess [expr {$excess - $stage}]
+    incr trimmed
+  }
+  puts [format "sram clock %-40s %.3f ns against registers' %.3f ns, %.3f ns left over" $name $late $register_late $excess]
+}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_trim.rpt -allow_congestion
+estimate_parasitics -global_routing
+puts "sram clock pins: $trimmed pad buffers removed"
+
 proc summary {tag} {
   puts [format "%s: setup slow %.3f ns (tns %.1f), hold slow %.3f, typ %.3f, fast %.3f ns" $tag \
     [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \

@@ -226,4 +226,14 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
      - The completion test is registered and the grant is taken from it a cycle later, with the terms that can change in between (open, settled, member strobe, resynchronization) tested again; an assertion holds that a candidate is ready in both cycles.
-     - the bench (16 of 16, latency 175 cycles), the assertion seen to fire on a trial edit, ``make mutants`` (runs/mutants.rst). Not yet placed or routed; the second path of route 12 (the input stage's ``chip_antenna`` register into 16 control registers, -0.556 ns) has no fix yet.
+     - the bench (16 of 16, latency 175 cycles), the assertion seen to fire on a trial edit, ``make mutants`` (runs/mutants.rst). Route 13 is the first layout with it.
+   * - P24
+     - moderate
+     - The second setup path of route 12 (-0.556 ns) ran from the input stage's ``chip_antenna`` register through the antenna compare of all 48 fingers, the window-end test and the service decision into 16 control registers. One register fed the compare of every finger.
+     - The input stage decodes the write event per antenna into its register (``chip_event[1:0]``), so each finger's test starts from a register of its own antenna, with half the fanout and one gate less. The cycle timing is unchanged.
+     - the bench (16 of 16, latency 175 cycles) and ``make mutants`` (survivors as before, renumbered); route 13
+   * - P25
+     - moderate
+     - The tree stage pads each SRAM clock pin to the latest register on placement estimates. On route 12 the weight macros' pins came about 0.5 ns later once routed and set the slow corner's insertion (2.96 ns against 2.7 ns) and skew (0.88 ns against 0.6 ns). The macros block the lower metals and clock nets keep to Metal4 and Metal5, so the routes to these pins are longer than estimated.
+     - The global route stage reads each SRAM clock pin on the global routes and takes pad buffers off the end of its chain while the pin is later than the latest register, then routes the changed nets again.
+     - route 13, ``make clock-report``

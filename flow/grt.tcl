@@ -52,40 +52,61 @@ foreach inst [$block getInsts] {
 }
 set macro_pin_names [lmap iterm $macro_clock_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 set register_late 0.0
+set macro_seen 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[get_full_name $pin] in $macro_pin_names} continue
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr macro_seen
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival ne "" && $arrival > $register_late} {
     set register_late $arrival
   }
 }
-if {$register_late <= 0.0} {
-  error "no register clock arrival found for the SRAM clock pin balance"
+if {$register_late <= 0.0 || $macro_seen != [llength $macro_clock_pins]} {
+  error "SRAM clock pin balance: latest register at $register_late ns, $macro_seen of [llength $macro_clock_pins] SRAM clock pins among the registers"
 }
 global_route -start_incremental
 set trimmed 0
 foreach iterm $macro_clock_pins name $macro_pin_names {
   set late [get_property [get_pins $name] arrival_max_rise]
-  set excess [expr {$late - $register_late}]
-  set load_pin [get_pins $name]
-  while {$excess > 0.0} {
-    set driver [[$iterm getNet] getFirstOutput]
+
+  # pad chain from the pin back, with the arrival at each pad's input
+  set chain {}
+  set net [$iterm getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clock_pad_* [[$driver getInst] getName]]} break
     set pad [$driver getInst]
-    set stage [expr {[get_property $load_pin arrival_max_rise] - [get_property [get_pins "[$pad getName]/A"] arrival_max_rise]}]
-    if {$excess < $stage / 2.0} break
-    set old_net [$iterm getNet]
-    set feed [[$pad findITerm A] getNet]
-    if {[llength [$old_net getITerms]] != 2} break
-    $iterm disconnect
-    $iterm connect $feed
-    set load_pin [get_pins "[$pad getName]/A"]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $old_net
-    set excess [expr {$excess - $stage}]
-    incr trimmed
+    lappend chain $pad [get_property [get_pins "[$pad getName]/A"] arrival_max_rise]
+    set net [[$pad findITerm A] getNet]
   }
-  puts [format "sram clock %-40s %.3f ns against registers' %.3f ns, %.3f ns left over" $name $late $register_late $excess]
+
+  set excess [expr {$late - $register_late}]
+  set arrival $late
+  set removed {}
+  foreach {pad input} $chain {
+    set stage [expr {$arrival - $input}]
+    if {$excess < $stage / 2.0} break
+    set excess [expr {$excess - $stage}]
+    set arrival $input
+    lappend removed $pad
+  }
+  if {[llength $removed]} {
+    set feed [[[lindex $removed end] findITerm A] getNet]
+    set nets [lmap pad $removed {[$pad findITerm X] getNet}]
+    $iterm disconnect
+    foreach pad $removed {
+      odb::dbInst_destroy $pad
+    }
+    foreach old $nets {
+      odb::dbNet_destroy $old
+    }
+    $iterm connect $feed
+    incr trimmed [llength $removed]
+  }
+  puts [format "sram clock %s: %.3f ns against %.3f ns, %d of %d pads removed" $name $late $register_late \
+    [llength $removed] [expr {[llength $chain] / 2}]]
 }
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_trim.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -16,6 +16,70 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Closure pass 3 started).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop (11,750 pins after global placement). The
+# repair's own fanout buffering of that net did not finish in two and a half
+# hours with this tool version, stopping inside the parasitic reduction of
+# the one large net, so its tree is built here by position. The loads are
+# split in halves along the wider side until at most eight are left, each
+# group gets a buffer at its mean, and the buffers are split the same way
+# until the port buffer drives at most eight.
+proc split_loads {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  concat [split_loads [lrange $items 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $items $half end] $limit]
+}
+
+proc fanout_tree {net master limit prefix} {
+  set block [ord::get_db_block]
+  set count 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $limit} break
+    foreach group [split_loads $loads $limit] {
+      set inst [odb::dbInst_create $block $master "${prefix}_$count"]
+      set branch [odb::dbNet_create $block "${prefix}_${count}_net"]
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $branch
+      set xs {}
+      set ys {}
+      foreach item $group {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        lappend xs $x
+        lappend ys $y
+      }
+      $inst setLocation [expr {round([tcl::mathop::+ 0.0 {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
+}
+
+set scan_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set port_loads [$scan_net getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+puts "scan enable tree: [fanout_tree $scan_net [[ord::get_db] findMaster sg13g2_buf_4] 8 scan_en_tree] buffers on [$scan_net getName]"
+estimate_parasitics -placement
 set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design

@@ -122,3 +122,56 @@ The survivors are 10, 12 and 22 (as above), 95 (``u_busy_sync.meta`` stuck at 0,
 - 110: the slot compare in the control unit's ``reading`` term stuck at 1. Not analysed yet.
 
 The assertion that a candidate is ready in both cycles was seen to fire when the candidate's ``open`` term was left out (a trial edit, not kept): no bench run passed, and each failure read was the assertion.
+
+Survivors 102, 103 and 109
+--------------------------
+
+We ran ``signoff run signoff/moab_mud.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants -j 6`` on commit 98aba0e, once as it stood and once with the proof files below added. The testbench and vectors did not change, and both runs gave the same figures and the same survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - bench runs
+     - 16 of 16 passed (``rtl_simulation_s`` 8.3 s)
+     - 40 s
+   * - lines covered
+     - 1,033 of 1,037 (99.6%)
+     - 90%
+   * - branches covered
+     - 362 of 365 (99.2%)
+     - 90%
+   * - mutants caught, draw ``all``
+     - 27 of 30
+     - 26 of 30
+   * - mutants caught, draw ``control``
+     - 16 of 20, one more proved equivalent
+     - 14 of 20
+
+The survivors are 10, 12, 22 and 94 (as in the section above, where 94 was numbered 95), and 102, 103 and 109, which are taken up here. No bench case was added, because none of the three can be caught by a check written from the specification, as explained below. The model and the vectors are unchanged, so ``make vectors`` and the model tests were not run again.
+
+Mutants are simulated on the netlist that Yosys writes from the RTL (``mutants/mutated.v``), which holds no assertions. The assertion beside the combiner's candidate therefore cannot catch mutant 102 in this check, although the previous section expected it to. It still fires in the RTL testbench runs.
+
+Mutant 103
+~~~~~~~~~~
+
+The mutant lets ``last_number`` of finger 30 take the enable or window-end value in a cycle with a resynchronization or a disable, where the RTL holds it. ``last_valid`` of finger 30 is cleared in those cycles all the same. Every path that sets ``last_valid`` also loads ``last_number``, so the two numbers are equal whenever ``last_valid`` is set. Both readers of the number mask it while ``last_valid`` is clear:
+
+- ``advance`` tests ``!last_valid || later(number, last_number)``.
+- The user's lowest number counts only with ``settled_all``, which needs ``last_valid`` of every enabled finger, and a disabled finger is left out of the tree. The combiner loads ``settled_number`` in the same cycle as ``settled_valid`` and ``no_fingers`` and reads it only when ``settled_valid`` is set.
+
+The mutant is therefore equivalent. The signoff proof ran out of time on the whole design, so we proved the two control-unit facts on ``moab_control`` alone. tests/cases/mutants/last_number.sv is bound into the control unit and keeps finger 30's number as the mutant would. It asserts, from reset on, that ``advance[30]`` is the same with either number and that the user's lowest number is the same whenever ``settled_all[5]`` is set. We ran it from tests/cases/mutants with ``sby -f last_number.sby -d DIR`` (PDR, 8 s), and it passed. With the mutant's enable value changed to ``user_last + 1``, the same run failed at step 5, so the check is not vacuous. The step from the control unit's registers to the combiner's ``settled_ok`` is the argument above and was not part of the proof.
+
+Mutant 102
+~~~~~~~~~~
+
+``ready`` contains ``settled_ok``, so the mutant's candidate is the real one with ``settled_ok`` taken from the cycle of the completion test rather than from the cycle of the grant. Its outputs are those of a design in which a fall of user 7's settled test reaches the grant of accumulator 15 one cycle later. A resynchronization reaches the combiner before the fall that it causes, and the grant tests it. The fall of interest comes from an enable of a finger of user 7 while the user has no enabled finger, since the new finger has no ``last_n``. For the mutant to act, that enable must reach the combiner in exactly the cycle after the symbol's last result has made it complete. The enable applies in the cycle in which the write lands, and the interface fixes that cycle only as a few cycles before ``reg_ack`` rises. The specification gives the lane's output 32 cycles after the job strobe and no latency from there to the combiner. The model therefore cannot say whether the real design still sends the symbol, and in either case the symbol's content is the same unless the new finger later ends a window with the symbol's number. A test that tells the mutant apart would have to place the write landing to one core cycle against the frame, which the stimulus cannot do. We leave it as a survivor.
+
+Mutant 109
+~~~~~~~~~~
+
+The mutant makes finger 41 count as being read whenever lane 1 reads any of its fingers. A table write to finger 41 that lands while another lane-1 finger is read is then applied when that read ends, at most 9 cycles after the landing, where the specification applies it at once. The difference shows at the ports only if a write event on antenna 1 comes in between and ends a window of finger 41, or ends a window of another user-6 finger before an enable of finger 41 takes ``user_last``. The testbench presents the next word only after the access has ended, and as noted in the first survivor table, a sample word is written at least 19 cycles after a register write lands in every run.
+
+A testbench can only know that a write has landed once ``reg_ack`` has risen. From the RTL of the crossing (read, not measured), ``reg_ack`` rises on the third ``cfg_clk`` edge after the done flag is set, 5.6 to 8.4 core cycles after the landing. A word presented in the same instant is taken at the next ``clk`` edge, and its write event comes two cycles later if its bank is free, so at the landing plus 8 cycles at the earliest. The mutant would miss that event only when the done flag met a ``cfg_clk`` edge within about 3 ns, and another lane-1 finger's job strobe came within one cycle of the landing. That needs a word driven across the clock domains with no synchronizer, and a frame phase that the stimulus cannot choose, so such a run would catch the mutant in a few per cent of its attempts at best. We did not build it, and the mutant stays a survivor.

@@ -231,9 +231,14 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - moderate
      - The second setup path of route 12 (-0.556 ns) ran from the input stage's ``chip_antenna`` register through the antenna compare of all 48 fingers, the window-end test and the service decision into 16 control registers. One register fed the compare of every finger.
      - The input stage decodes the write event per antenna into its register (``chip_event[1:0]``), so each finger's test starts from a register of its own antenna, with half the fanout and one gate less. The cycle timing is unchanged.
-     - the bench (16 of 16, latency 175 cycles) and ``make mutants`` (survivors as before, renumbered); route 13
+     - the bench (16 of 16, latency 175 cycles) and ``make mutants`` (survivors as before, renumbered); on route 13 no path from the input stage is among the 20 worst endpoints of the global route or the final reports
    * - P25
      - moderate
      - The tree stage pads each SRAM clock pin to the latest register on placement estimates. On route 12 the weight macros' pins came about 0.5 ns later once routed and set the slow corner's insertion (2.96 ns against 2.7 ns) and skew (0.88 ns against 0.6 ns). The macros block the lower metals and clock nets keep to Metal4 and Metal5, so the routes to these pins are longer than estimated.
      - The global route stage reads each SRAM clock pin on the global routes and takes pad buffers off the end of its chain while the pin is later than the latest register, then routes the changed nets again.
-     - route 13, ``make clock-report``
+     - route 13 (runs/closure_4.rst): the step ran and removed nothing, because the two late pins (lanes 1 and 2, 3.15 and 3.11 ns against 2.86 ns) have no pads of their own and hang on a gate copy whose input was padded. Still open.
+   * - P26
+     - serious
+     - The ECO stage times its repairs on the extracted SPEF, so the resizer has no estimate of its own, and every net that a repair makes or changes is timed by the library's default wire load, which is close to nothing (``EST-0027 no estimated parasitics. Using wire load models``). On route 13 the electrical repair put a ``sg13g2_buf_1`` in front of 1,150 um of wire (399 fF), and setup went from -0.343 ns on the stage's own figures to -2.645 ns at sign-off.
+     - Not yet fixed. The repairs need an estimate for the nets they touch, from an incremental global route or from a second extraction and repair round after routing.
+     - runs/closure_4.rst; a probe of the ECO repair on route 13's routed database gave the same warning

@@ -375,3 +375,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0, DRC deck passed
      - 1,741,560
      - signoff.rst, closure_3.rst
+   * - route 13
+     - synthesis to final at d0194f2 (registered completion test, write event per antenna, ``scan_en`` tree, SRAM clock pin step, 10% ECO margins, three antenna rounds)
+     - -2.645
+     - -87.7
+     - -0.083 fast
+     - 0
+     - 0
+     - 1,751,573
+     - closure_4.rst
+   * - sign-off of route 13
+     - ``signoff run --only slack,electrical,antenna``: SIGNOFF PARTIAL, all three open; nothing else run
+     - -2.645 (sign-off)
+     - -84.8 (sign-off)
+     - -0.083 fast (sign-off)
+     -
+     -
+     -
+     - closure_4.rst

@@ -49,14 +49,16 @@ Closure pass 3 took setup from -1.98 to -0.78 ns, hold from -0.079 to -0.046 ns,
 - Hold at the fast corner: 2 endpoints into the estimator, 46 ps short, after the antenna rounds.
 - Antennas: 2 nets left after two rounds of diodes.
 
-After route 12 the combiner's grant was moved to the cycle after its completion test, which takes the number compare, the priority among the 16 accumulators and the select of the sums out of one cycle: the cause of route 12's worst setup path (specification, Combiner rules). The bench passes (latency 175 cycles) and the mutant scores stay above their limits (runs/mutants.rst), but this netlist has not been placed or routed: `make` at this commit builds it, not route 12, and the committed views and runs/signoff.csv are route 12's, so `rebuilt` and `record` are expected to differ on a rebuild until it is routed and signed off.
+After route 12 the combiner's grant was moved to the cycle after its completion test, and the input stage now decodes its write event per antenna in its register: the causes of route 12's two worst setup paths (design review P23 and P24). The bench passes (latency 175 cycles) and the mutant scores stay above their limits (runs/mutants.rst).
+
+Route 13 (runs/closure_4.rst), built by `make` from commit d0194f2, is the first layout of those fixes. It was better than route 12 at every stage up to detailed routing (-0.738 ns extracted, against -1.400 ns), but the ECO stage's repairs time every net they make by a near-zero wire load, because the stage reads extracted SPEF and has no estimate of its own (design review P26). A `sg13g2_buf_1` that its electrical repair put in front of 1,150 um of wire took sign-off's setup to -2.645 ns, with hold -0.083 ns and recovery -0.431 ns (`signoff run --only slack,electrical,antenna`, SIGNOFF PARTIAL, all three open; 1 antenna net). DRC, LVS, the views and the own checks were not run on route 13, so the target table above, views/ and runs/signoff.csv remain route 12's. `make` at this commit builds route 13, so `rebuilt` and `record` are expected to differ until a routed layout is signed off. The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 12 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 
 Other open items and known weaknesses:
 
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
-- Mutant survivors 10, 12, 22, 95, 103 and 109 are listed with their reasons in runs/mutants.rst. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
+- Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit, and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
 - The open net check of the ECO stage was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route.
 

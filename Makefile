@@ -7,7 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 
-.PHONY: ci bench mutants ci-function ci-flow ci-early signoff placement-image
+.PHONY: ci bench mutants proofs ci-function ci-flow ci-early signoff placement-image
 
 # FUNCTION
 bench:
@@ -18,9 +18,33 @@ mutants:
 
 ci-function:
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory vectors
 	git diff --exit-code --stat -- tests/cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
+
+# MUTANT PROOFS
+# Mutant 103 of runs/mutants.rst is shown equivalent on the control unit by
+# a PDR proof (tests/cases/mutants/last_number.sby), which must pass. The same
+# proof with the mutant's number off by one on an enable must fail, so that
+# a proof that holds for any number is seen.
+PROOF_DIR := build/proofs
+
+proofs:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/broken
+	cd tests/cases/mutants && sby -f last_number.sby -d $(CURDIR)/$(PROOF_DIR)/last_number > /dev/null || true
+	grep -q 'DONE (PASS' $(PROOF_DIR)/last_number/logfile.txt \
+	  || { echo "FAIL proof last_number: no PASS"; tail -5 $(PROOF_DIR)/last_number/logfile.txt; exit 1; }
+	sed 's/kept <= user_last\[5\];/kept <= user_last[5] + 5'"'"'d1;/' tests/cases/mutants/last_number.sv > $(PROOF_DIR)/broken/last_number.sv
+	grep -q "user_last\[5\] + 5'd1" $(PROOF_DIR)/broken/last_number.sv || { echo "FAIL proof case: edit not made"; exit 1; }
+	sed -e 's|^\.\./\.\./\.\./rtl/|$(CURDIR)/rtl/|' -e 's|^last_number\.sv$$|$(CURDIR)/$(PROOF_DIR)/broken/last_number.sv|' \
+	  tests/cases/mutants/last_number.sby > $(PROOF_DIR)/broken/last_number.sby
+	grep -q '^$(CURDIR)/$(PROOF_DIR)/broken/last_number.sv$$' $(PROOF_DIR)/broken/last_number.sby || { echo "FAIL proof case: file list not edited"; exit 1; }
+	sby -f $(PROOF_DIR)/broken/last_number.sby -d $(PROOF_DIR)/broken/run > /dev/null || true
+	grep -q 'DONE (FAIL' $(PROOF_DIR)/broken/run/logfile.txt \
+	  || { echo "FAIL proof case: the broken proof did not fail"; tail -5 $(PROOF_DIR)/broken/run/logfile.txt; exit 1; }
+	@echo "proofs: last_number passes, its broken case fails"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-flow:

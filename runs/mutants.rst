@@ -162,7 +162,7 @@ The mutant lets ``last_number`` of finger 30 take the enable or window-end value
 - ``advance`` tests ``!last_valid || later(number, last_number)``.
 - The user's lowest number counts only with ``settled_all``, which needs ``last_valid`` of every enabled finger, and a disabled finger is left out of the tree. The combiner loads ``settled_number`` in the same cycle as ``settled_valid`` and ``no_fingers`` and reads it only when ``settled_valid`` is set.
 
-The mutant is therefore equivalent. The signoff proof ran out of time on the whole design, so we proved the two control-unit facts on ``moab_control`` alone. tests/cases/mutants/last_number.sv is bound into the control unit and keeps finger 30's number as the mutant would. It asserts, from reset on, that ``advance[30]`` is the same with either number and that the user's lowest number is the same whenever ``settled_all[5]`` is set. We ran it from tests/cases/mutants with ``sby -f last_number.sby -d DIR`` (PDR, 8 s), and it passed. With the mutant's enable value changed to ``user_last + 1``, the same run failed at step 5, so the check is not vacuous. The step from the control unit's registers to the combiner's ``settled_ok`` is the argument above and was not part of the proof.
+The mutant is therefore equivalent. The signoff proof ran out of time on the whole design, so we proved the two control-unit facts on ``moab_control`` alone. tests/cases/mutants/last_number.sv is bound into the control unit and keeps finger 30's number as the mutant would. It asserts, from reset on, that ``advance[30]`` is the same with either number and that the user's lowest number is the same whenever ``settled_all[5]`` is set. We ran it from tests/cases/mutants with ``sby -f last_number.sby -d DIR`` (PDR, 8 s), and it passed. With the mutant's enable value changed to ``user_last + 1``, the same run failed at step 5, so the check is not vacuous. ``make proofs`` runs both, the proof and the changed case, and CI runs it as part of ``make ci``; it fails unless the proof passes and the changed case fails (about 25 s). The step from the control unit's registers to the combiner's ``settled_ok`` is the argument above and was not part of the proof.
 
 Mutant 102
 ~~~~~~~~~~

@@ -31,14 +31,97 @@ proc summary {tag} {
     [worst_slack -corner slow -min] [worst_slack -corner typ -min] [worst_slack -corner fast -min]]
 }
 
+# SRAM OUTPUTS
+# The electrical repair leaves nets that an SRAM drives alone: on route 13
+# five weight macro data outputs stood at 64 to 80 fF against the macro's
+# 64 fF after detailed routing, and lane 2's A_DOUT[8] was still at 74 fF
+# at sign-off after this stage's repair had run with a 10% margin. The
+# capture flops lie up to 210 um west of the macro's pins. Each SRAM output
+# whose load at the slow corner is over 90% of the smallest max_capacitance
+# that the macro's slow Liberty gives gets a buffer at its pin, ahead of the
+# repair, which then takes up the buffer's net. Names are given, since
+# insert_buffer without them crashed in this OpenROAD.
+proc macro_cap_limit {master} {
+  set file $::env(SRAM_DIR)/lib/${master}_slow_1p08V_125C.lib
+  set handle [open $file]
+  set limits [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} [read $handle]]
+  close $handle
+  set values {}
+  foreach {match value} $limits {
+    lappend values $value
+  }
+  if {![llength $values]} {
+    error "no max_capacitance in $file"
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc net_total_cap {net} {
+  sta::redirect_string_begin
+  set failed [catch {report_net -corner slow -digits 5 [get_full_name $net]} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "report_net [get_full_name $net]: $message"
+  }
+  # One value, or the least and the most as LOW-HIGH.
+  if {![regexp {Total capacitance:\s*(\S+)} $text -> field]
+      || ![regexp {^([0-9]+\.[0-9]+)(?:-([0-9]+\.[0-9]+))?$} $field -> low high]} {
+    error "cannot read the total capacitance of [get_full_name $net]: $text"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+
+proc buffer_macro_outputs {buffer margin} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set limit [expr {[macro_cap_limit [$master getName]] * (1.0 - $margin)}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "no single pin for [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set net [get_nets -of_objects $pin]
+      set cap [net_total_cap $net]
+      if {$cap <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no place for [get_full_name $pin]"
+      }
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -net $net -buffer_cell $buffer -buffer_name sram_out -net_name sram_out \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      puts [format "sram output %s: %.1f fF against %.1f fF, buffered" [get_full_name $pin] [expr {$cap * 1000}] [expr {$limit * 1000}]]
+      incr count
+    }
+  }
+  puts "sram outputs buffered: $count"
+  return $count
+}
+
 # EXTRACTED TIMING
 # Parasitics and constraints as sign-off reads them, one SPEF a corner. The
 # extraction runs in a session of its own, because it rewrites the wires
 # that this stage routes again.
+#
+# The placement estimate is made first, and the SPEF then replaces it on
+# every net it names. The estimate is what gives the resizer a wire model:
+# with the SPEF alone it has none, and every net that a repair makes or
+# changes is timed by the library's default wire load, which is close to
+# nothing (EST-0027). On route 13 that let the electrical repair put a
+# sg13g2_buf_1 in front of 1,150 um of wire, and setup went from -0.343 ns
+# on this stage's figures to -2.645 ns at sign-off (runs/closure_4.rst,
+# design review P26). In this order a probe on route 13's routed database
+# kept the extracted figures on untouched nets (-0.738 ns, as the route
+# stage's extraction), gave the repair's new nets the placement estimate
+# and raised no EST-0027.
 if {[catch {exec env EXTRACT_STAGE=route openroad -exit -no_init [file dirname [info script]]/extract.tcl \
       > $out/extract_route.log 2>@1} message]} {
   error "extraction of route.odb failed, see $out/extract_route.log"
 }
+estimate_parasitics -placement
 timing_read_parasitics $out/parasitics_route
 timing_constraints $::env(FLOW_SDC)
 summary "routed"
@@ -68,12 +151,20 @@ foreach inst [$block getInsts] {
 # ns at sign-off with 0.02 ns).
 remove_fillers
 global_route -start_incremental
+buffer_macro_outputs sg13g2_buf_4 0.1
 set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -max_iterations 100
-repair_timing -setup -setup_margin 0.02 -sequence "unbuffer,sizeup,swap" -max_iterations 60
+# The setup repair only sizes cells up and swaps pins. Its buffering moves
+# failed here on route 13 for want of a wire model; with the placement
+# estimate (route 14) they threaded chains of up to 20 sg13g2_buf_1 rebuffer
+# cells into lane 1's window path, and the worst path at the finish stage
+# ran through one of them (-1.057 ns, against -0.738 ns before this stage).
+# Buffer removal stopped the stage outright: merging two nets' global
+# routes failed (GRT-0703, no segment at the pin position), since this
+# stage's global routes are those read back from the routed database.
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -max_iterations 100
 repair_timing -hold -hold_margin 0.05
 flow_constraints $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 0.05

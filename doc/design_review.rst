@@ -221,7 +221,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
      - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
-     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced)
    * - P23
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
@@ -240,5 +240,15 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P26
      - serious
      - The ECO stage times its repairs on the extracted SPEF, so the resizer has no estimate of its own, and every net that a repair makes or changes is timed by the library's default wire load, which is close to nothing (``EST-0027 no estimated parasitics. Using wire load models``). On route 13 the electrical repair put a ``sg13g2_buf_1`` in front of 1,150 um of wire (399 fF), and setup went from -0.343 ns on the stage's own figures to -2.645 ns at sign-off.
-     - Not yet fixed. The repairs need an estimate for the nets they touch, from an incremental global route or from a second extraction and repair round after routing.
-     - runs/closure_4.rst; a probe of the ECO repair on route 13's routed database gave the same warning
+     - The stage makes the placement estimate first and reads the SPEF over it: untouched nets keep their extracted parasitics, and nets that a repair makes or changes get the estimate.
+     - a probe on route 13's routed database (the same extracted slack, -0.738 ns; a new net at 0.0411 pF of wire where it had 0.0000 pF; no EST-0027); route 14, whose repair left no load or slew miss at sign-off (runs/closure_4.rst)
+   * - P27
+     - moderate
+     - The electrical repair leaves the nets that an SRAM drives alone. The capture registers of the weight macros' read data lie up to 210 um west of the pins, and after detailed routing nine ``A_DOUT`` pins of route 13 carried 57.9 to 82.4 fF, against the macro's 64 fF. One of them was still over the limit at sign-off.
+     - The ECO stage buffers every SRAM output whose slow-corner load is over 90% of the smallest ``max_capacitance`` in the macro's slow Liberty, at the pin and ahead of the repair. The cause in the placement (registers far from the pins) is not addressed.
+     - route 14: nine pins buffered, the repair's load misses went from 9 to 0, and sign-off's ``electrical`` passed on the SRAM pins (runs/closure_4.rst)
+   * - P28
+     - serious
+     - With a wire model, the ECO stage's setup repair strings buffers into a path. On route 14 the worst path passed 36 ``sg13g2_buf_1`` rebuffer cells in series, and setup went from -0.738 ns before the stage to -1.057 ns. Buffer removal on the routed database stops the stage (``GRT-0703``), because merging two nets' global routes fails on routes that were read back from the database.
+     - The ECO stage's setup repair only sizes cells up and swaps pins (``-sequence "sizeup,swap"``). Buffering for setup is left to the stages before routing.
+     - route 15: -0.669 ns at sign-off against route 14's -1.057 ns, with no buffer in the stage's setup repair (runs/closure_4.rst)

@@ -137,3 +137,109 @@ Only the three checks that were open on route 12 were run on route 13, with ``si
    * - antenna nets
      - 2
      - 1
+
+Route 14: the ECO stage with a wire model
+-----------------------------------------
+
+Route 14 is route 13's routed database (``route.odb``, unchanged) taken through a corrected ECO stage and the finish stage, at the flow's thread count (12). Two changes went in (design review P26, P27):
+
+- The stage makes the placement estimate first and reads the extracted SPEF over it. Untouched nets keep their extracted parasitics (-0.738 ns, as the route stage's extraction), while every net that a repair makes or changes gets the placement estimate. ``EST-0027`` no longer appears. A probe on the same database showed the difference on one of the electrical repair's new nets: 0.0411 pF of wire with the estimate, against 0.0000 pF on route 13's wire load. The repair now chose a ``sg13g2_buf_4``, where it had chosen a ``sg13g2_buf_1``.
+- Before the repair, each SRAM output whose slow-corner load is over 90% of the macro's 64 fF gets a buffer at its pin. The electrical repair leaves nets that a macro drives alone. On route 13's routed database, nine weight-macro ``A_DOUT`` pins of lanes 0 and 2 were at 57.9 to 82.4 fF, and the repair's own count of load misses fell from 9 to 0 once they were buffered.
+
+The first try stopped in the setup repair's first move, a buffer removal: merging the two nets' global routes failed with ``GRT-0703 No segment was found in the routing that connects to the pin position``. On route 13, the repair had made no such move. The setup repair therefore ran without buffer removal (``-skip_buffer_removal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (route 14)
+     - figure
+   * - routed, extracted (start of the stage)
+     - setup -0.738 / -47.7 ns, hold fast -0.001 ns
+   * - SRAM outputs buffered
+     - 9
+   * - electrical repair
+     - 237 slew misses, 0 load misses; 137 cells resized, 70 buffers in 189 nets
+   * - setup repair
+     - -0.703 -> -0.445 ns (80 buffers, 33 cells sized up, 65 pin swaps), then a sizing pass -> -0.486 / -18.8 ns
+   * - hold repair
+     - 20 endpoints, 6 buffers; none in shift
+   * - routing again
+     - 376 cells new or resized, 946 nets; antennas 215 -> 16 -> 6 -> 5 in three rounds; open nets 4 (``clock_trunk_0_net``, ``clock_trunk_4_net``, ``net52530``, ``net52531``) -> 0 in one round; 0 violations
+   * - final
+     - setup -1.057 / -11.4 ns, hold fast -0.108 / -4.3 ns, recovery met (+0.940 ns), 5 antenna nets, cell area 1,752,830 um2
+
+TNS went from -87.7 ns (route 13) and -19.4 ns (route 12) to -11.4 ns, and recovery is met. The worst path got worse, from -0.738 ns before the stage to -1.057 ns::
+
+    finish: worst setup at the slow corner -1.057 ns, u_lane_array/g_lane[1].u_correlator/_5500_/Q -> u_lane_array/g_lane[1].u_lane/_15658_/D
+    finish: worst hold at the fast corner -0.108 ns, u_channel_est/_29927_/Q -> u_combiner/_19375_/SCD
+
+The setup path passes 36 ``sg13g2_buf_1`` cells in series, ``rebuffer53982`` to ``rebuffer54000`` among them, about 3.9 ns in all. The setup repair's buffering put them in: with a wire model its rebuffer moves now run, and they thread delay chains into lane 1's window logic. This is the failure that sign-off's closing notes describe for the tool, where repair strings dozens of rebuffer cells on a side path.
+
+The hold path is a scan path from the estimator into the combiner. Its clock is 0.34 ns later at the capture register (1.350 ns against 1.007 ns at the fast corner). The stage's hold repair had found no miss there: only 20 endpoints, none of them this one. After the hold repair, the open net step routed the clock trunk nets ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again, which changes the clock arrivals between bands. This is the likely cause, and it was not traced further (design review P22).
+
+Route 15: setup repair by sizing alone
+--------------------------------------
+
+Route 15 differs from route 14 only in the ECO stage's setup repair, which now sizes cells up and swaps pins and inserts no buffers (design review P28). It also starts from route 13's ``route.odb``, at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - route 14
+     - route 15
+   * - SRAM outputs buffered
+     - 9
+     - 9
+   * - electrical repair
+     - 137 resized, 70 buffers
+     - 137 resized, 70 buffers
+   * - setup repair, on the stage's own figures
+     - -0.486 / -18.8 ns (80 buffers, 33 sized up, 66 pin swaps)
+     - -0.597 / -22.2 ns (70 sized up, 78 pin swaps)
+   * - hold repair
+     - 6 buffers
+     - 6 buffers
+   * - routed again
+     - 376 cells, 946 nets
+     - 300 cells, 927 nets
+   * - antenna nets by round
+     - 215, 16, 6, 5
+     - 212, 12, 6, 3
+   * - open nets
+     - 4 -> 0
+     - 4 -> 0 (the same four)
+   * - final setup WNS / TNS (ns)
+     - -1.057 / -11.4
+     - -0.669 / -12.6
+   * - final hold, fast, WNS / TNS (ns)
+     - -0.108 / -4.3
+     - -0.067 / -1.2
+   * - cell area (um2)
+     - 1,752,830
+     - 1,752,094
+
+The finish stage of route 15::
+
+    finish: worst setup at the slow corner -0.669 ns, u_lane_array/g_lane[1].u_correlator/_5500_/Q -> u_lane_array/g_lane[1].u_lane/_15664_/D
+    finish: worst hold at the fast corner -0.067 ns, u_channel_est/_29927_/Q -> u_combiner/_19375_/SCD
+
+Route 15 has the best setup figure at the finish stage so far (route 12: -0.779 ns), and the ECO stage no longer loses what the routed layout had (-0.738 ns before it). The worst path is logic depth in lane 1's window logic: about 30 gates from the correlator's register ``_5500_`` (its output at 3.00 ns) to 7.96 ns, then a ``sg13g2_nand2b_2`` that takes 0.89 ns and a ``sg13g2_buf_16`` that takes 0.51 ns on the way to the register. The launch clock is 0.28 ns later than the capture clock (2.537 ns against 2.258 ns). The hold miss is the same scan path from the estimator into the combiner as in route 14, now -0.067 ns.
+
+Sign-off of routes 14 and 15
+----------------------------
+
+Each run below had an output folder of its own. None of them was ``make signoff``, and none recorded anything.
+
+- Route 14, ``signoff run --only slack,electrical,antenna``: ``electrical`` failed only on its pending row (``nothing fails under the pending row moab_mud:electrical: remove the row``). Every slew, load and fanout limit was met, the SRAM pins included. ``slack``: setup -1.057 ns (61 endpoints, 11.37 ns), hold -0.108 ns at the fast corner (83 endpoints) and -0.023 ns at the typical corner (2 endpoints). ``antenna``: 5 nets.
+- Route 14, ``signoff run --only drc,lvs,routing``: ``lvs`` and ``routing`` passed (2,188 s and 2,734 s). ``drc`` had not finished when these records were written.
+- Route 15, ``signoff run --only slack,electrical,antenna``: ``electrical`` again failed only on its pending row, so every electrical limit was met. ``slack``: setup -0.669 ns (82 of 23,850 endpoints, 12.58 ns in all), hold -0.067 ns at the fast corner in ``func`` and ``shift`` (60 endpoints, 1.25 ns in all), typical-corner hold met. ``antenna``: 3 nets, ``g_lane[2].symbol_h_init[15]`` at 328 and ``net51819`` at 303 on Metal2, and ``net51983`` at 234 on Metal3, against 200.
+
+The electrical row was removed from signoff/pending, and the slack and antenna rows now give route 15's figures. DRC, LVS, the views, the own checks and ``--record`` were not run on route 15. views/, runs/signoff.csv and the README's target table therefore remain route 12's.
+
+Open after route 15
+-------------------
+
+- Setup: lane 1's window logic (about 30 gates) and a long wire at its end, with 0.28 ns of clock skew against it. The two weight macro clock pins of lanes 1 and 2 also come late (design review P25), and a gate copy that drives only SRAM clock pins was padded as if it drove registers. Neither is fixed.
+- Hold: the scan path from the estimator into the combiner, with 0.34 ns of skew between bands. The ECO stage's open net step routes ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after its hold repair, on routes 13, 14 and 15 alike. There is no timing check or hold repair after that step.
+- Antennas: three nets that diodes do not bring under the ratio. Route 14's ``symbol_h_init[8]`` stayed at 215 to 223 through all three rounds. A repair of another kind, such as a jumper to a higher layer or a shorter Metal2 run, is needed.

@@ -393,3 +393,39 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - closure_4.rst
+   * - route 14
+     - route 13's routed database through the ECO stage with a wire model (estimate under the SPEF), SRAM outputs buffered, setup repair without buffer removal; final
+     - -1.057
+     - -11.4
+     - -0.108 fast
+     - 0
+     - 0
+     - 1,752,830
+     - closure_4.rst
+   * - sign-off of route 14
+     - ``signoff run --only slack,electrical,antenna`` and ``--only drc,lvs,routing``: electrical met (its pending row stale), slack and antenna (5 nets) open; lvs and routing pass
+     - -1.057 (sign-off)
+     - -11.37 (sign-off)
+     - -0.108 fast (sign-off)
+     -
+     -
+     -
+     - closure_4.rst
+   * - route 15
+     - route 13's routed database through the ECO stage as route 14, with the setup repair sizing cells and swapping pins only; final
+     - -0.669
+     - -12.6
+     - -0.067 fast
+     - 0
+     - 0
+     - 1,752,094
+     - closure_4.rst
+   * - sign-off of route 15
+     - ``signoff run --only slack,electrical,antenna``: electrical met (its pending row removed), slack and antenna (3 nets) open; nothing else run on route 15
+     - -0.669 (sign-off)
+     - -12.58 (sign-off)
+     - -0.067 fast (sign-off)
+     -
+     -
+     -
+     - closure_4.rst

@@ -39,7 +39,7 @@ Route 12 is the layout of closure pass 3 (runs/closure_3.rst), built by `make` f
 
 ## Status
 
-The design is not signed off. Route 12 passes every sign-off check but three, each in signoff/pending with its figure and cause: `slack` (setup -0.78 ns, hold -0.05 ns), `electrical` (four SRAM pins over the macros' own limits) and `antenna` (2 nets). The project's own clock report misses insertion (2.96 ns) and skew (0.88 ns) at the slow corner; every other own check passes, the Liberty check now included. No release has been made, and `signoff run --release` has not been run.
+The design is not signed off. Route 12 passes every sign-off check but three, each in signoff/pending with its figure and cause: `slack` (setup -0.78 ns, hold -0.05 ns), `electrical` (four SRAM pins over the macros' own limits) and `antenna` (2 nets). signoff/pending now gives route 15's figures for `slack` and `antenna`, and has no `electrical` row, since route 15 met every electrical limit (below). The project's own clock report misses insertion (2.96 ns) and skew (0.88 ns) at the slow corner; every other own check passes, the Liberty check now included. No release has been made, and `signoff run --release` has not been run.
 
 Closure pass 3 took setup from -1.98 to -0.78 ns, hold from -0.079 to -0.046 ns, the electrical misses from 42 slew and 36 capacitance pins and 105 unbuffered ports to four SRAM pins, and recovery to a pass (runs/closure_3.rst). The fixes: a buffer at every port, electrical repair to 1.0 ns of transition in every stage from placement to the ECO with the test enables included, clock gate drivers kept beside their gates, gate taps bounded in height and fewer tree buffers, the estimator's token registered in the combiner, and an open net check in the ECO stage. Still open, with their causes:
 
@@ -51,14 +51,14 @@ Closure pass 3 took setup from -1.98 to -0.78 ns, hold from -0.079 to -0.046 ns,
 
 After route 12 the combiner's grant was moved to the cycle after its completion test, and the input stage now decodes its write event per antenna in its register: the causes of route 12's two worst setup paths (design review P23 and P24). The bench passes (latency 175 cycles) and the mutant scores stay above their limits (runs/mutants.rst).
 
-Route 13 (runs/closure_4.rst), built by `make` from commit d0194f2, is the first layout of those fixes. It was better than route 12 at every stage up to detailed routing (-0.738 ns extracted, against -1.400 ns), but the ECO stage's repairs time every net they make by a near-zero wire load, because the stage reads extracted SPEF and has no estimate of its own (design review P26). A `sg13g2_buf_1` that its electrical repair put in front of 1,150 um of wire took sign-off's setup to -2.645 ns, with hold -0.083 ns and recovery -0.431 ns (`signoff run --only slack,electrical,antenna`, SIGNOFF PARTIAL, all three open; 1 antenna net). DRC, LVS, the views and the own checks were not run on route 13, so the target table above, views/ and runs/signoff.csv remain route 12's. `make` at this commit builds route 13, so `rebuilt` and `record` are expected to differ until a routed layout is signed off. The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
+Route 13 (runs/closure_4.rst), built by `make` from commit d0194f2, is the first layout of those fixes. It was better than route 12 at every stage up to detailed routing (-0.738 ns extracted, against -1.400 ns). Then the ECO stage's repairs timed every net they made by a near-zero wire load, because the stage read extracted SPEF and had no estimate of its own (design review P26), and sign-off's setup came to -2.645 ns. The ECO stage now makes the placement estimate under the SPEF, buffers SRAM outputs over 90% of their load limit (P27), and sizes cells for setup without inserting buffers (P28). Routes 14 and 15 took route 13's routed database through the corrected stage. Route 15 is what `make` at this commit builds. On route 15 `signoff run --only slack,electrical,antenna` found every electrical limit met, setup -0.669 ns (route 12: -0.779 ns), hold -0.067 ns at the fast corner and 3 antenna nets. Route 14 passed `lvs` and `routing`. DRC, LVS, the views, the own checks and `--record` were not run on route 15. The target table above, views/ and runs/signoff.csv therefore remain route 12's, and `rebuilt` and `record` are expected to differ until a routed layout is signed off. The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 12 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 
 Other open items and known weaknesses:
 
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
-- Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit, and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
+- Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit (`make proofs`, in CI), and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
 - The open net check of the ECO stage was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route.
 
@@ -68,7 +68,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 
 | command | what it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: model unit tests, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
+| `make ci` (run by `.ci/run`) | the test command: model unit tests, `make proofs` (the control-unit proof of mutant 103 passes and its broken case fails), vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |

@@ -4,7 +4,7 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 12 (closure pass 3), the last routed layout, 1014 x 4056 um: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement, each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 15 (runs/closure_4.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 15's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 

@@ -252,3 +252,13 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - With a wire model, the ECO stage's setup repair strings buffers into a path. On route 14 the worst path passed 36 ``sg13g2_buf_1`` rebuffer cells in series, and setup went from -0.738 ns before the stage to -1.057 ns. Buffer removal on the routed database stops the stage (``GRT-0703``), because merging two nets' global routes fails on routes that were read back from the database.
      - The ECO stage's setup repair only sizes cells up and swaps pins (``-sequence "sizeup,swap"``). Buffering for setup is left to the stages before routing.
      - route 15: -0.669 ns at sign-off against route 14's -1.057 ns, with no buffer in the stage's setup repair (runs/closure_4.rst)
+   * - P29
+     - serious
+     - Repair buffers from the placement stage stand far off the line from their driver to their loads. On route 15 a probe counted 737 buffers and delay cells with a detour of over 100 um, and 9 of the 20 worst setup paths ran through one of 340 to 850 um: on the worst (-0.669 ns), ``place40767`` stood at y 1724 um, below the weight macros of lanes 1 and 2, between a ``nand2b_2`` at y 2098 um and its flop at y 2060 um, so the gate drove 215 fF through 0.88 ns. The buffers stood there already in route 13's placement database; why the placement stage put them there was not traced.
+     - The second ECO round (flow/eco2.tcl) moves each buffer whose detour is over 100 um and whose output has under 0.1 ns of setup slack to a third of the way from its driver to the median of its loads, and legalizes it with every other cell locked. Weak gates of one size (``o21ai_1``, ``xnor2_1``) with over 0.5 ns of transition on failing paths get a ``sg13g2_buf_8`` at their output. The cause in the placement stage is not addressed.
+     - route 16 (runs/closure_5.rst)
+   * - P30
+     - serious
+     - The ECO stage's open net step routes nets again after its hold repair, and nothing times the result: on routes 13 to 15 it routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again, and route 15 came out of the stage at -0.067 ns of hold at the fast corner (60 endpoints) after the stage's hold repair had left none.
+     - The second ECO round reads the SPEF that its own open net check extracted from the finished routing, times hold in both modes at every corner, and repairs, routes, repairs antennas and checks open nets again while hold is missed, in two rounds at most.
+     - route 16 (runs/closure_5.rst)

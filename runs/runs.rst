@@ -429,3 +429,30 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - closure_4.rst
+   * - full sign-off of route 15
+     - ``make views``, ``make views-update``, then ``signoff run`` (every check, no ``--record``): SIGNOFF FAIL, 28 passed, slack and antenna open, record failed on one figure; drc, lvs, routing, rtl pass
+     - -0.669 (sign-off)
+     - -12.58 (sign-off)
+     - -0.067 fast (sign-off)
+     -
+     - 0 (drc passes)
+     -
+     - closure_5.rst
+   * - route 16
+     - route 15's ECO database through the second ECO round (78 repair buffers moved onto their lines, 37 drive buffers, 68 hold buffers, hold timed on the finished routing); final
+     - -0.129
+     - -0.801
+     - +0.021 fast
+     - 0
+     - 0
+     - 1,755,027
+     - closure_5.rst
+   * - sign-off of route 16
+     - ``signoff run -j 10 --record``: SIGNOFF FAIL on ``rebuilt`` alone (views not yet written), 27 passed, slack and antenna (1 net) open, hold met; drc, lvs, routing, rtl pass; ``rebuilt`` passed in its own run; runs/signoff.csv renewed
+     - -0.129 (sign-off)
+     - -0.80 (sign-off)
+     - met (sign-off)
+     -
+     - 0 (drc passes)
+     - 1,755,027
+     - signoff.rst, closure_5.rst

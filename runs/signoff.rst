@@ -1,6 +1,24 @@
 Sign-off runs
 =============
 
+Route 16
+--------
+
+Route 16 is the layout of closure pass 5 (runs/closure_5.rst): route 13's routed database through the first ECO round and the second ECO round of commit 3644861, what ``make`` builds at that commit. ``signoff run signoff/moab_mud.toml -j 10 --record`` ran every check on it in a folder of its own, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, with signoff/pending still holding route 15's rows. It was started while ``make views`` was still writing route 16's views, after the old ones in build/views had been deleted, so that its ``rebuilt`` item could not compare route 15's views; that item stopped on the missing LEF (``error run: rebuilt.built: there is no file build/views/moab_mud.lef``). After ``make views-update``, ``signoff run --only lock,rebuilt`` in another folder passed (4 of 4 items). The verdict::
+
+    SIGNOFF FAIL moab_mud (not signed off): 27 passed; failed: rebuilt; open: antenna, slack; not applicable: frozen, levels, faults, record
+
+Passed: lock, design, bench, size, coverage, placement, structure, grid, crossings, macros, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, gatesim, equiv, power, mutants, ir, routing, rtl, lvs, drc and goals. ``drc`` took 4,583 s from the start of the run and notes that density was not checked; DRC and LVS treat the SRAMs as black boxes; ``ir`` is static with ideal supplies on the TopMetal1 pins (0.10% drop at most); ``rtl`` rests 381 of 37,396 compare points on random cycles. ``record`` wrote the figures (``15 figures were written to runs/signoff.csv, not compared``).
+
+Open, each a row of signoff/pending, rewritten with route 16's figures after the run:
+
+- ``slack``: setup -0.12937 ns at the slow corner (14 of 23,850 endpoints, 0.8012 ns in all), worst ``u_lane_array/g_lane[3].u_lane/_15897_`` into ``_15628_``. Every hold item passed, in both modes at every corner (route 15: -0.067 ns at the fast corner).
+- ``antenna``: 1 net, ``res_h_init[0]`` on Metal2 at ``hold54064/A``, ratio 332.34 against 200 (route 15: 3 nets).
+
+Figures recorded in runs/signoff.csv: setup slack -0.12937 ns, hold slack +0.021277 ns, 115,527 synthesized cells, 1,755,027 um2 of cells, 6,932,802 um of wire, 132.6 mW, 55,863 timed endpoints, 15,212 excepted endpoints. Since the run failed on ``rebuilt`` alone, for want of a file that was written later, no single run on route 16 has passed every check but the two pending ones.
+
+The project's own checks on route 16 are listed in runs/closure_5.rst, Sign-off of route 16: the clock report misses insertion (2.959 ns) and skew (0.753 ns) at the slow corner; the Liberty, pin, abutment, scan-shift, four-state, floorplan and band checks pass.
+
 Route 12
 --------
 

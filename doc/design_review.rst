@@ -262,3 +262,13 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The ECO stage's open net step routes nets again after its hold repair, and nothing times the result: on routes 13 to 15 it routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again, and route 15 came out of the stage at -0.067 ns of hold at the fast corner (60 endpoints) after the stage's hold repair had left none.
      - The second ECO round reads the SPEF that its own open net check extracted from the finished routing, times hold in both modes at every corner, and repairs, routes, repairs antennas and checks open nets again while hold is missed, in two rounds at most.
      - route 16 (runs/closure_5.rst)
+   * - P31
+     - serious
+     - Nothing sizes the cells again once the last repairs are routed. On route 16 the worst setup path (-0.129 ns) ran through a ``sg13g2_buf_1`` that the second ECO round's electrical repair put in on placement estimates, and that drove 125 fF once routed.
+     - The third ECO round (flow/eco3.tcl) times the second round's database on its own extraction, sizes cells up and swaps pins for setup with a 0.1 ns margin, repairs hold in both modes, routes, repairs antennas and checks open nets, and then times the result on its extraction again, in up to three rounds.
+     - route 17 (runs/closure_6.rst)
+   * - P32
+     - moderate
+     - A hold cell at the load end of a long wire breaks the Metal2 antenna ratio at its input. On route 16 ``hold54064`` (``dlygate4sd3_1``) on ``res_h_init[0]`` stood 170 um from its driving flop at the far end of one Metal2 run (ratio 332 against 200). Three rounds of diodes did not help, because the router joined the diodes, placed 30 to 38 um from the cell, to the net above Metal2.
+     - The third ECO round moves a buffer or delay cell whose input still breaks a ratio next to the output of its driver, so the long wire hangs on its output, where the gate ratio does not apply. Why the hold repair puts its cells at the load end was not traced.
+     - route 17 (runs/closure_6.rst)

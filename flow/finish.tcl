@@ -2,7 +2,7 @@ source [file dirname [info script]]/load.tcl
 
 # The constraints wait for the parasitics, so the checkpoint is read bare.
 set out $::env(FLOW_BUILD)
-read_db $out/eco2.odb
+read_db $out/eco3.odb
 set block [ord::get_db_block]
 set platform $::env(PLATFORM_DIR)
 set reports $out/reports

@@ -71,7 +71,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |
-| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make layout` | detailed route, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), and the final database, netlist, GDS and picture |
+| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make layout` | detailed route, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), and the final database, netlist, GDS and picture |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match and the abutted pair |
 | `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases` | each own check on its bad inputs, which must fail |

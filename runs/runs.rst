@@ -456,3 +456,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,755,027
      - signoff.rst, closure_5.rst
+   * - route 17
+     - route 16's second-round ECO database through the third ECO round (35 cells sized up, 34 pin swaps, 2 hold buffers, one hold cell moved to its driver, timed on the finished routing); final
+     - +0.002
+     - 0
+     - +0.052 fast
+     - 0
+     - 0
+     - 1,755,207
+     - closure_6.rst
+   * - sign-off of route 17
+     - ``make signoff SIGNOFF_ARGS=--record JOBS=10``: SIGNOFF PASS (30 passed), runs/signoff.csv renewed; own checks pass except the clock report at the slow corner (insertion 2.959 ns, skew 0.753 ns)
+     - +0.002 (sign-off)
+     - 0 (sign-off)
+     - +0.052 (sign-off)
+     -
+     - 0 (drc passes)
+     - 1,755,207
+     - signoff.rst, closure_6.rst

@@ -1,6 +1,30 @@
 Sign-off runs
 =============
 
+Route 17
+--------
+
+Route 17 is the layout of closure pass 6 (runs/closure_6.rst): route 16's second-round ECO database through the third ECO round of commit 7e9e237 and the finish stage. With the views of route 17 built and copied into views/ (``make views``, ``make views-update``) and signoff/pending emptied, ``make signoff SIGNOFF_ARGS=--record JOBS=10`` built the views again (equal to the copies), ran ``signoff run signoff/moab_mud.toml -j 10 --record`` with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, and then the project's own checks. The verdict::
+
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+Passed: lock, rebuilt, design, bench, coverage, size, placement, structure, grid, antenna, crossings, macros, parasitics, electrical, slack, corners, mutants, gatesim, exceptions, constrained, clocks, sdc, power, equiv, ir, routing, rtl, lvs, drc and goals. ``drc`` took 5,346 s from the start of the run and notes that density was not checked; DRC and LVS treat the SRAMs as black boxes; ``ir`` is static with ideal supplies on the TopMetal1 pins; ``rtl`` rests 381 of 37,396 compare points on random cycles; ``equiv`` compares with ``scan_en`` and ``test_mode`` at 0 and leaves the scan outputs out. ``record`` wrote the figures (``15 figures were written to runs/signoff.csv, not compared``)::
+
+    figures: bench_soft_symbols_per_kcycle=13.714 bench_latency_cycles_max=175 synth_cells=1.1553e+05
+      die_area_um2=4.1137e+06 core_area_um2=4.0094e+06 cell_area_um2=1.7552e+06 wire_length_um=6.9327e+06
+      power_mw=132.6 period_ns=7.14 setup_slack_ns=0.001949 hold_slack_ns=0.051662 timed_endpoints=55863
+      exceptions=20 excepted_endpoints=15212 max_delays_ns=81.42
+
+Setup is met by 1.9 ps at the slow corner, and hold by 52 ps at the fast corner.
+
+The project's own checks in the same command:
+
+- Liberty views against the routed macro: 935 figures a corner, largest 1.83%, 2.02% and 1.98% at slow, typical and fast; pins 37 of 37 pairs; abutted pair setup 3.978 / 5.118 / 5.737 ns and hold 0.910 / 0.532 / 0.322 ns. Their bad-input cases fail as they must.
+- Clock report: fails at the slow corner, insertion 2.959 ns against 2.7 ns and skew 0.753 ns against 0.6 ns (latest sink lane 1's weight macro ``A_CLK``); the fast corner passes (1.449 ns, 0.425 ns), and the sample port spread is 0.016 ns and 0.013 ns.
+- Scan shift through all five chains, two seeds: pass. Four-state simulation: pass. Floorplan check (utilization 0.534 at global placement) and band check on the final database (0.16% of a unit's cell area outside its band at most, pockets 58.5% against 56.2%): pass.
+
+So the command gave SIGNOFF PASS, but the design is not signed off while the clock report fails; that miss stands in signoff/pending under the key ``clock_report``.
+
 Route 16
 --------
 

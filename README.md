@@ -4,19 +4,19 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 16 (runs/closure_5.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 16's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 17 (runs/closure_6.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 17's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-Route 16 (runs/closure_5.rst) is the layout that `make` builds at this commit: route 13's routed database (commit d0194f2) through the first ECO round (route 15) and the second ECO round of commit 3644861, which flow/flow.mk runs after it. Its sign-off run, `signoff run signoff/moab_mud.toml -j 10 --record` in a folder of its own, is described in runs/signoff.rst (SIGNOFF FAIL on `rebuilt` alone, which stopped on a view not yet written, with 27 checks passed and `slack` and `antenna` open; `rebuilt` passed in a run of its own once the views were copied in). It renewed runs/signoff.csv. The project's own checks were run one by one on the same database (`make views`, `views-check`, `views-cases`, `clock-report`, `scan-shift`, `xcheck`, `floorplan-check`, `band-check BAND_STAGE=final`); `make signoff` as one command was not run on route 16.
+Route 17 (runs/closure_6.rst) is the layout of commit 7e9e237: route 13's routed database (commit d0194f2) through the first ECO round (route 15), the second (route 16, commit 3644861) and the third ECO round of commit 7e9e237. `make signoff SIGNOFF_ARGS=--record JOBS=10` on it gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report at the slow corner.
 
-| target | limit | measured on route 16 | run, commit |
+| target | limit | measured on route 17 | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | -0.129 ns, 14 of 23,850 endpoints, 0.80 ns in all (missed); recovery met | runs/signoff.rst, 3644861 |
-| hold at every corner | no negative slack | met in `func` and `shift` at every corner (+0.021 ns at the fast corner on the finish stage's figures) | as above |
-| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's -0.129 ns and its endpoint equal sign-off's (-0.12937 ns) | runs/closure_5.rst |
+| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.002 ns; recovery met | runs/signoff.rst, 7e9e237 |
+| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.052 ns at the fast corner | as above |
+| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.002 ns equals sign-off's (+0.001949 ns) | runs/closure_6.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
 | longest window-to-soft-word latency | none, it shows the scheduling margin | 175 cycles | as above |
 | bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation | runs/mutants.rst |
@@ -26,32 +26,30 @@ Route 16 (runs/closure_5.rst) is the layout that `make` builds at this commit: r
 | netlist against RTL, equivalence, crossings, structure, gate simulation | pass | pass (`rtl`: 381 of 37,396 compare points rest on random cycles) | runs/signoff.rst |
 | utilization | 53% at RTL freeze | 53.4% at global placement | `make floorplan-check` |
 | outline | 4:1, die at most 4,113,700 um2 | 1014.24 x 4055.94 um die (4,113,686 um2), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
-| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.16% at most (sample store); pockets 58.5% against 56.2% | `make band-check BAND_STAGE=final`, runs/closure_5.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.959, 0.753, 0.016 ns (insertion and skew missed, the latest sink lane 2's weight macro clock pin); fast: 1.449, 0.425, 0.013 ns | `make clock-report`, runs/closure_5.rst |
-| routing | no overflow, no violation, no open net | detailed route 0 violations; open nets found by the ECO rounds routed again (5 -> 0 in the second); `routing` passes | runs/signoff.rst |
-| antennas | none | 1 net, `res_h_init[0]` at 332 on Metal2 against 200 (missed) | runs/signoff.rst |
+| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.16% at most (sample store); pockets 58.5% against 56.2% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.959, 0.753, 0.016 ns (insertion and skew missed, the latest sink lane 1's weight macro clock pin); fast: 1.449, 0.425, 0.013 ns | `make clock-report`, runs/signoff.rst |
+| routing | no overflow, no violation, no open net | detailed route 0 violations; open nets found by the ECO rounds routed again (5 -> 0 in the third); `routing` passes | runs/signoff.rst |
+| antennas | none | none; `antenna` passes | runs/signoff.rst |
 | electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, the SRAM pins included | runs/signoff.rst |
-| static IR drop | 3% per rail | 0.10% at most, with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
+| static IR drop | 3% per rail | 0.101% on VDD and 0.093% on VSS, with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
 | DRC, LVS | clean, no waiver | both pass; DRC density not checked, the SRAMs are black boxes | runs/signoff.rst |
-| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.83%, 2.02% and 1.98% at slow, typical and fast | `make views-check`, runs/closure_5.rst |
+| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.83%, 2.02% and 1.98% at slow, typical and fast | `make views-check`, runs/signoff.rst |
 | west and east sample pins | every pair at the same height, layer and shape | 37 of 37 pairs | as above |
 | abutted pair from the Liberty views | setup and hold met at every corner | setup 3.978 / 5.118 / 5.737 ns, hold 0.910 / 0.532 / 0.322 ns at slow / typical / fast | as above |
 
 ## Status
 
-The design is not signed off. Route 16 misses two sign-off checks, each a row of signoff/pending with its figure and cause: `slack` (setup -0.129 ns at the slow corner, 14 endpoints; hold is met) and `antenna` (1 net). The project's own clock report misses insertion (2.959 ns) and skew (0.753 ns) at the slow corner; every other own check passes. No release has been made, and `signoff run --release` has not been run.
+The design is not signed off. `signoff` gives SIGNOFF PASS on route 17, but the project's own clock report misses insertion (2.959 ns against 2.7 ns) and skew (0.753 ns against 0.6 ns) at the slow corner, which signoff/pending lists under `clock_report`; every other own check passes. No release has been made, and `signoff run --release` has not been run.
 
-The second ECO round took route 15 from -0.669 to -0.129 ns of setup, from -0.067 ns of hold to a pass, and from 3 antenna nets to 1 (runs/closure_5.rst). 9 of route 15's 20 worst setup paths ran through a repair buffer from the placement stage that stood 340 to 850 um off the line from its driver to its loads, across the weight macros; the round moves such buffers onto their lines and puts a buffer after weak gates of one size on long wires (design review P29). The first round's open net step routes clock trunk nets again after its hold repair, which gave route 15 its hold miss; the second round times hold on the extraction of the finished routing (P30).
+The third ECO round took route 16 from -0.129 to +0.002 ns of setup and from one antenna net to none, with hold met (runs/closure_6.rst). It sizes cells up and swaps pins on the extraction of the finished routing, which no earlier stage did after its last routing (design review P31), and it moves a hold cell whose input breaks the antenna ratio next to its driver (P32). Setup is met by 2 ps, so nothing is held in reserve.
 
 Still open, with their causes:
 
-- Setup: lane 3's register `_15897_` through three fanout buffers, one of them a `sg13g2_buf_1` of the second round's electrical repair that drives 125 fF at 0.79 ns of transition. That round sizes its new buffers on placement estimates and does not look at them again once routed. In a probe on route 16's database with its extracted SPEF (not routed again), sizing and pin swaps alone (15 cells sized up, 17 pin swaps) took setup to +0.051 ns, the repair's margin, with hold unchanged. A sizing pass on the routed database, followed by routing of the changed nets and the antenna and open net steps, is the next step.
-- Antennas: `res_h_init[0]` at 332 on Metal2, at the input of a hold cell that the second round added. Three rounds of diodes did not mend it, since they join the net above Metal2.
-- Clock tree: the weight macros' clock pins of lanes 1 and 2 hang on a gate copy that the tree stage padded as if it drove registers, and they set the slow corner's insertion and skew (design review P25).
+- Clock tree: the weight macros' clock pins of lanes 1 and 2 hang on gate copies that the tree stage made because it bands a macro by its centre, which for both macros is nearest the channel between them; the two copies share one tap in that channel, and its net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). In a trial of the tree stage with each SRAM clock pin banded by its own place, no copies were made and insertion and skew on global routes came to 2.689 and 0.339 ns, against 3.174 and 0.872 ns (design review P25, runs/closure_6.rst). Behind these pins, a lane 3 register at 2.811 ns sits behind another long gate tap, so the fix alone may leave insertion over 2.7 ns.
 - The repair buffers' places come from the placement stage; the second round moves them afterwards, and why the placement stage put them across the macros is not traced.
-- The ECO rounds' detailed router leaves clock trunk nets open without counting a violation; both rounds find them by extraction and route them again, but the router's cause is not known.
+- The ECO rounds' detailed router leaves the same clock trunk nets open without counting a violation; every round finds them by extraction and routes them again, but the router's cause is not known.
 
-The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 16 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
+The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 17 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 
 Other open items and known weaknesses:
 

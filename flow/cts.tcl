@@ -101,6 +101,29 @@ proc nearest_band {inst} {
 # trees and the weak gate cell cannot drive that wire. An SRAM counts at its
 # clock pin: by the macro's corner, a gate of a weight macro's two clock pins
 # stood 350 um west of them (route 9).
+# A macro lies in no band, and by its centre both weight macros of lanes 1
+# and 2 fell to the 30 um band between them: each lane gate was copied for
+# its two SRAM pins, and the copies shared one tap in that channel whose wire
+# routed round both macros (0.7 ns). An SRAM pin therefore takes the band
+# whose span is nearest the pin itself.
+proc pin_band {iterm} {
+  global band_spans
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  set index 0
+  foreach span $band_spans {
+    lassign $span bottom top
+    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    if {$index == 0 || $distance < $best} {
+      set nearest $index
+      set best $distance
+    }
+    incr index
+  }
+  return $nearest
+}
+
 proc pin_corner {iterm} {
   set inst [$iterm getInst]
   set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
@@ -125,7 +148,11 @@ foreach gate [$clk_net getITerms] {
   set by_band {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} continue
-    dict lappend by_band [nearest_band [$iterm getInst]] $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend by_band [pin_band $iterm] $iterm
+    } else {
+      dict lappend by_band [nearest_band [$iterm getInst]] $iterm
+    }
   }
   set main [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {band pins} $by_band {llength $pins}]] 0]
   lappend gated_nets $gated

@@ -474,3 +474,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,755,207
      - signoff.rst, closure_6.rst
+   * - route 18 (global route)
+     - route 13's placement, tree stage with each SRAM clock pin banded by its own place (no gate copies), global route with its repairs
+     - -0.940
+     - -123.6
+     - +0.031 fast
+     - 0
+     -
+     -
+     - closure_6.rst

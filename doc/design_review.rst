@@ -236,7 +236,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - moderate
      - The tree stage pads each SRAM clock pin to the latest register on placement estimates. On route 12 the weight macros' pins came about 0.5 ns later once routed and set the slow corner's insertion (2.96 ns against 2.7 ns) and skew (0.88 ns against 0.6 ns). The macros block the lower metals and clock nets keep to Metal4 and Metal5, so the routes to these pins are longer than estimated.
      - The global route stage reads each SRAM clock pin on the global routes and takes pad buffers off the end of its chain while the pin is later than the latest register, then routes the changed nets again.
-     - route 13 (runs/closure_4.rst): the step ran and removed nothing, because the two late pins (lanes 1 and 2, 3.15 and 3.11 ns against 2.86 ns) have no pads of their own and hang on a gate copy whose input was padded. Still open. A later probe (runs/closure_6.rst) found that the padding is right on the tree stage's own wire model, and that the pins are late because the gate copy step bands a macro by its centre: the centres of the lane 1 and 2 weight macros are nearest the channel between them, so each lane gate got a copy for its SRAM pins, and the two copies share one tap in that channel, whose net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). Banding each SRAM clock pin by its own place made no copies in a trial of the tree stage and gave 2.689 ns insertion and 0.339 ns skew on global routes, against 3.174 and 0.872 ns. The tree stage now does so; route 18's global route stage put every SRAM clock pin under the latest register (2.680 ns), and route 18 has not been routed to the end.
+     - route 13 (runs/closure_4.rst): the step ran and removed nothing, because the two late pins (lanes 1 and 2, 3.15 and 3.11 ns against 2.86 ns) have no pads of their own and hang on a gate copy whose input was padded. Still open. A later probe (runs/closure_6.rst) found that the padding is right on the tree stage's own wire model, and that the pins are late because the gate copy step bands a macro by its centre: the centres of the lane 1 and 2 weight macros are nearest the channel between them, so each lane gate got a copy for its SRAM pins, and the two copies share one tap in that channel, whose net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). Banding each SRAM clock pin by its own place made no copies in a trial of the tree stage and gave 2.689 ns insertion and 0.339 ns skew on global routes, against 3.174 and 0.872 ns. The tree stage now does so; route 18's global route stage put every SRAM clock pin under the latest register (2.680 ns), and on its detailed routing the clock report passes at both corners (slow: insertion 2.561 ns, skew 0.341 ns). The ECO rounds and sign-off have not been run on route 18.
    * - P26
      - serious
      - The ECO stage times its repairs on the extracted SPEF, so the resizer has no estimate of its own, and every net that a repair makes or changes is timed by the library's default wire load, which is close to nothing (``EST-0027 no estimated parasitics. Using wire load models``). On route 13 the electrical repair put a ``sg13g2_buf_1`` in front of 1,150 um of wire (399 fF), and setup went from -0.343 ns on the stage's own figures to -2.645 ns at sign-off.

@@ -147,4 +147,33 @@ The tree stage (flow/cts.tcl) now bands each SRAM clock pin by the pin's own pla
      - 0
      - 0
 
-Every SRAM clock pin now sits under the latest register on global routes, and setup, hold and congestion are no worse than route 13's. The insertion of 2.680 ns is only 20 ps under the limit on global routes; route 13's pins came out 0.19 ns earlier once extracted than on global routes, but that was not measured on route 18. Detailed routing, the ECO rounds, extraction and the clock report have not been run on route 18, so route 17 remains the signed-off database of record.
+Every SRAM clock pin now sits under the latest register on global routes, and setup, hold and congestion are no worse than route 13's.
+
+The route stage then ran in the same folder (12 threads, 0 violations after detailed routing), and the clock report on its database, ``make clock-report CLOCK_STAGE=route`` with the kit's extraction, passes at both corners::
+
+    clock report: route at the slow corner, extracted parasitics
+    clock report: worst setup slack -1.257 ns, u_combiner/_20635_/Q -> u_combiner/_20688_/D
+    clk      sinks 11679 (12 SRAM pins)  insertion 2.561 ns  skew 0.341 ns  earliest 2.220 ns
+    ports    sinks    37  spread 0.017 ns  from 2.511 to 2.528 ns
+    clock_report: passed
+    clock report: route at the fast corner, extracted parasitics
+    clk      sinks 11679 (12 SRAM pins)  insertion 1.229 ns  skew 0.221 ns  earliest 1.008 ns
+    clock_report: passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock report, extracted
+     - route 17 (final)
+     - route 18 (detailed route)
+   * - insertion, slow / fast
+     - 2.959 / 1.449 ns
+     - 2.561 / 1.229 ns
+   * - skew, slow / fast
+     - 0.753 / 0.425 ns
+     - 0.341 / 0.221 ns
+   * - sample port registers, slow
+     - 2.263 to 2.279 ns
+     - 2.511 to 2.528 ns
+
+The routed setup of route 18 is -1.257 ns, in the combiner, against route 13's -0.738 ns at the same stage, and it has not been through the ECO rounds, which took route 13 from there to +0.002 ns. The port registers' insertion, which the chip's spine must match, moves by 0.25 ns. The ECO rounds, the finish stage and sign-off have not been run on route 18, so route 17 remains the signed-off database of record.

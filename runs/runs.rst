@@ -483,3 +483,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      -
      -
      - closure_6.rst
+   * - route 18 (detailed route)
+     - the same, detailed route; clock report passes at both corners (slow insertion 2.561 ns, skew 0.341 ns)
+     - -1.257 (extracted)
+     -
+     -
+     -
+     - 0
+     -
+     - closure_6.rst

@@ -12,7 +12,7 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 
 Route 17 (runs/closure_6.rst) is the layout of commit 7e9e237: route 13's routed database (commit d0194f2) through the first ECO round (route 15), the second (route 16, commit 3644861) and the third ECO round of commit 7e9e237. `make signoff SIGNOFF_ARGS=--record JOBS=10` on it gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report at the slow corner.
 
-At this commit the tree stage bands each SRAM clock pin by its own place (design review P25), so `make` builds route 18 from the tree stage on. Route 18 has been run through global route only (runs/closure_6.rst), and the table below is route 17's; on a clean checkout `make signoff` runs route 18 to the end, which has not been done.
+At this commit the tree stage bands each SRAM clock pin by its own place (design review P25), so `make` builds route 18 from the tree stage on. Route 18 has been run through detailed routing only (runs/closure_6.rst): there the clock report passes at both corners (insertion 2.561 ns and skew 0.341 ns at the slow corner), and setup is -1.257 ns before any ECO round. The table below is route 17's; on a clean checkout `make signoff` runs route 18 to the end, which has not been done.
 
 | target | limit | measured on route 17 | run, commit |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The third ECO round took route 16 from -0.129 to +0.002 ns of setup and from one
 
 Still open, with their causes:
 
-- Clock tree: the weight macros' clock pins of lanes 1 and 2 hang on gate copies that the tree stage made because it bands a macro by its centre, which for both macros is nearest the channel between them; the two copies share one tap in that channel, and its net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). The tree stage now bands each SRAM clock pin by its own place; on route 18's global routes every SRAM clock pin comes before the latest register (2.680 ns, against 2.862 ns on route 13 with the weight macro pins at 3.153 ns), and setup and congestion are as before (design review P25, runs/closure_6.rst). Route 18 has not been detail routed. Behind these pins, a lane 3 register at 2.811 ns sits behind another long gate tap, so the fix alone may leave insertion over 2.7 ns.
+- Clock tree: the weight macros' clock pins of lanes 1 and 2 hang on gate copies that the tree stage made because it bands a macro by its centre, which for both macros is nearest the channel between them; the two copies share one tap in that channel, and its net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). The tree stage now bands each SRAM clock pin by its own place; on route 18's global routes every SRAM clock pin comes before the latest register (2.680 ns, against 2.862 ns on route 13 with the weight macro pins at 3.153 ns), and setup and congestion are as before (design review P25, runs/closure_6.rst). On route 18's detailed routing the clock report passes at both corners (2.561 ns and 0.341 ns at the slow corner), but route 18 has not been through the ECO rounds or sign-off. Behind these pins, a lane 3 register at 2.811 ns sits behind another long gate tap, so the fix alone may leave insertion over 2.7 ns.
 - The repair buffers' places come from the placement stage; the second round moves them afterwards, and why the placement stage put them across the macros is not traced.
 - The ECO rounds' detailed router leaves the same clock trunk nets open without counting a violation; every round finds them by extraction and routes them again, but the router's cause is not known.
 

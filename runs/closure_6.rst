@@ -179,4 +179,4 @@ The route stage then ran in the same folder (12 threads, 0 violations after deta
 The routed setup of route 18 is -1.257 ns, in the combiner, against route 13's -0.738 ns at the same stage, and it has not been through the ECO rounds, which took route 13 from there to +0.002 ns. A session on route 18's routed database with its own extraction counted 227 failing endpoints (-59.1 ns in all). Two kinds lead:
 
 - Data paths through placement-stage buffers far from their lines, such as the worst, ``u_combiner/_20635_`` into ``_20688_``, which passes ``place43103`` and ``place42285`` (a buffer that the second ECO round moved on route 16, design review P29) with 0.22 ns of clock skew against it (launch 2.462 ns, capture 2.239 ns), and 16 registers of the control unit (``_49301_`` to ``_49316_``) at -0.58 to -0.82 ns.
-- Recovery on the combiner's reset inputs, -0.82 ns at worst: the core reset tree from ``u_core_reset_sync`` runs through a chain of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` placement buffers with 0.7 to 0.96 ns of transition on 0.2 to 0.57 pF once routed. The first ECO round's electrical repair on the extracted SPEF is the step that must take this up. The port registers' insertion, which the chip's spine must match, moves by 0.25 ns. The ECO rounds, the finish stage and sign-off have not been run on route 18, so route 17 remains the signed-off database of record.
+- Recovery on the combiner's reset inputs, -0.82 ns at worst: the core reset tree from ``u_core_reset_sync`` runs through a chain of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` placement buffers with 0.7 to 0.96 ns of transition on 0.2 to 0.57 pF once routed. The first ECO round's electrical repair on the extracted SPEF is the step that must take this up. The port registers' insertion, which the chip's spine must match, moves by 0.25 ns. The first ECO round then ran on route 18 in the same folder (329 new or resized cells, 964 nets routed again, 0 violations, 2 antenna nets left after three rounds of diodes, 4 open nets routed again). That stage does not time its result, and the second and third ECO rounds, the finish stage and sign-off have not been run on route 18, so route 17 remains the signed-off database of record.

@@ -221,7 +221,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
      - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
-     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch (runs/closure_7.rst)
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst)
    * - P23
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
@@ -236,7 +236,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - moderate
      - The tree stage pads each SRAM clock pin to the latest register on placement estimates. On route 12 the weight macros' pins came about 0.5 ns later once routed and set the slow corner's insertion (2.96 ns against 2.7 ns) and skew (0.88 ns against 0.6 ns). The macros block the lower metals and clock nets keep to Metal4 and Metal5, so the routes to these pins are longer than estimated.
      - The global route stage reads each SRAM clock pin on the global routes and takes pad buffers off the end of its chain while the pin is later than the latest register, then routes the changed nets again.
-     - route 13 (runs/closure_4.rst): the step ran and removed nothing, because the two late pins (lanes 1 and 2, 3.15 and 3.11 ns against 2.86 ns) have no pads of their own and hang on a gate copy whose input was padded. Still open. A later probe (runs/closure_6.rst) found that the padding is right on the tree stage's own wire model, and that the pins are late because the gate copy step bands a macro by its centre: the centres of the lane 1 and 2 weight macros are nearest the channel between them, so each lane gate got a copy for its SRAM pins, and the two copies share one tap in that channel, whose net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). Banding each SRAM clock pin by its own place made no copies in a trial of the tree stage and gave 2.689 ns insertion and 0.339 ns skew on global routes, against 3.174 and 0.872 ns. The tree stage now does so; route 18's global route stage put every SRAM clock pin under the latest register (2.680 ns), and on its detailed routing the clock report passes at both corners (slow: insertion 2.561 ns, skew 0.341 ns). The ECO rounds and sign-off have not been run on route 18.
+     - route 13 (runs/closure_4.rst): the step ran and removed nothing, because the two late pins (lanes 1 and 2, 3.15 and 3.11 ns against 2.86 ns) have no pads of their own and hang on a gate copy whose input was padded. Still open. A later probe (runs/closure_6.rst) found that the padding is right on the tree stage's own wire model, and that the pins are late because the gate copy step bands a macro by its centre: the centres of the lane 1 and 2 weight macros are nearest the channel between them, so each lane gate got a copy for its SRAM pins, and the two copies share one tap in that channel, whose net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). Banding each SRAM clock pin by its own place made no copies in a trial of the tree stage and gave 2.689 ns insertion and 0.339 ns skew on global routes, against 3.174 and 0.872 ns. The tree stage now does so; route 18's global route stage put every SRAM clock pin under the latest register (2.680 ns), and on its detailed routing the clock report passes at both corners (slow: insertion 2.561 ns, skew 0.341 ns). After route 18's ECO rounds, sign-off's run gave skew 0.555 ns at the slow corner (route 17: 0.753 ns), and insertion 2.777 ns, the rise from 2.561 ns coming from the trunk nets routed again (P22, runs/closure_7.rst).
    * - P26
      - serious
      - The ECO stage times its repairs on the extracted SPEF, so the resizer has no estimate of its own, and every net that a repair makes or changes is timed by the library's default wire load, which is close to nothing (``EST-0027 no estimated parasitics. Using wire load models``). On route 13 the electrical repair put a ``sg13g2_buf_1`` in front of 1,150 um of wire (399 fF), and setup went from -0.343 ns on the stage's own figures to -2.645 ns at sign-off.

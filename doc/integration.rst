@@ -24,7 +24,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 140 MHz
-     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 17 it is 2.96 ns at the slow and 1.45 ns at the fast corner (extracted; the latest sinks are two weight macros' clock pins, and on route 16 the latest register was at 2.81 ns), with the sample port registers at 2.263 to 2.279 ns and 1.047 to 1.060 ns, which the chip's spine must match
+     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 18 it is 2.78 ns at the slow and 1.43 ns at the fast corner (extracted; the latest sinks are the combiner's registers, behind clock trunk nets that the ECO rounds routed again, runs/closure_7.rst), with the sample port registers at 2.554 to 2.569 ns and 1.196 to 1.205 ns, which the chip's spine must match
    * - ``cfg_clk``
      - 50 MHz
      - asynchronous to ``clk``; the block synchronizes every crossing itself
@@ -178,7 +178,7 @@ If the clock of ``b`` arrives later than that of ``a`` by some offset, hold slac
 Results
 ~~~~~~~
 
-The figures below are from ``make views-check`` on route 17, the layout of closure pass 6 (runs/closure_6.rst), on which ``signoff`` passes.
+The figures below are from ``make views-check`` in ``make signoff`` on route 18, the layout of closure pass 7 (runs/closure_7.rst), on which ``signoff`` passes.
 
 .. list-table:: Abutted pair
    :header-rows: 1
@@ -189,22 +189,22 @@ The figures below are from ``make views-check`` on route 17, the layout of closu
      - latest clock-to-output
      - added uncertainty
    * - slow
-     - 3.978 ns
-     - 0.910 ns
-     - 3.605 ns
-     - 0.180 ns
+     - 3.905 ns
+     - 0.859 ns
+     - 3.964 ns
+     - 0.198 ns
    * - typical
-     - 5.118 ns
-     - 0.532 ns
-     - 2.291 ns
-     - 0.115 ns
+     - 5.080 ns
+     - 0.501 ns
+     - 2.509 ns
+     - 0.125 ns
    * - fast
-     - 5.737 ns
-     - 0.322 ns
-     - 1.552 ns
-     - 0.078 ns
+     - 5.719 ns
+     - 0.301 ns
+     - 1.695 ns
+     - 0.085 ns
 
-The clock of ``b`` may thus arrive from 3.98 ns before to 0.32 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
+The clock of ``b`` may thus arrive from 3.90 ns before to 0.30 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
 
 .. list-table:: Views against the routed database
    :header-rows: 1
@@ -216,14 +216,14 @@ The clock of ``b`` may thus arrive from 3.98 ns before to 0.32 ns after that of 
    * - slow
      - 935
      - 0
-     - 1.83% (capacitance of ``test_mode``)
+     - 1.85% (capacitance of ``test_mode``)
    * - typical
      - 935
      - 0
-     - 2.02% (the same)
+     - 1.89% (the same)
    * - fast
      - 935
      - 0
-     - 1.98% (the same)
+     - 2.06% (the same)
 
 Every figure agrees within the limit. On route 9, whose outputs left flops over long wires, the clock-to-output arcs of ``reg_rdata`` and ``reg_ack`` lay 30 to 90 ps (up to 9.5%) above the routed macro's; route 12 has a buffer at every port, and those misses are gone (runs/closure_3.rst). The sample pins of the LEF pass ``check_pins.py`` (37 pairs).

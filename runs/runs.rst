@@ -492,3 +492,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_6.rst
+   * - route 18 (ECO rounds, final)
+     - route 18's routed database through the first, second (80 buffers moved onto their lines, 31 drive buffers, 24 hold buffers) and third ECO rounds (two rounds, 59 cells sized up, 78 pin swaps, 1 hold buffer); final; clock insertion at the slow corner 2.777 ns after the trunk nets were routed again
+     - +0.017
+     - 0
+     - +0.051 fast
+     - 0
+     - 0
+     - 1,753,700
+     - closure_7.rst
+   * - sign-off of route 18
+     - ``make signoff SIGNOFF_ARGS=--record JOBS=10`` at 433c3b0: SIGNOFF PASS (30 passed), runs/signoff.csv renewed; own checks pass except the clock report at the slow corner (insertion 2.777 ns, skew 0.555 ns met); scan shift passed once the copied global placement stage's log was supplied
+     - +0.017 (sign-off)
+     - 0 (sign-off)
+     - +0.051 (sign-off)
+     -
+     - 0 (drc passes)
+     - 1,753,700
+     - signoff.rst, closure_7.rst

@@ -1,6 +1,31 @@
 Sign-off runs
 =============
 
+Route 18
+--------
+
+Route 18 is the layout of closure pass 7 (runs/closure_7.rst): route 13's placement through the tree stage of commit 0f33a0b (each SRAM clock pin banded by its own place), global route, detailed route, the three ECO rounds and the finish stage, what ``make`` builds at commit 433c3b0. With the views of route 18 built and copied into views/ (``make views``, ``make views-update``) and committed, ``make signoff SIGNOFF_ARGS=--record JOBS=10`` at commit 433c3b0 built the views again, ran ``signoff run signoff/moab_mud.toml -j 10 --record`` with every check, in the modes ``func`` and ``shift`` at the slow, typical and fast corners, and then the project's own checks. signoff/pending held only the project's own ``clock_report`` row. The verdict::
+
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+Passed: lock, rebuilt, design, bench, coverage, size, placement, structure, grid, antenna, crossings, equiv, macros, parasitics, electrical, slack, corners, gatesim, clocks, constrained, exceptions, sdc, mutants, power, routing, ir, lvs, rtl, drc and goals. ``drc`` took 4,546 s from the start of the run and notes, as before, that density was not checked; DRC and LVS treat the SRAMs as black boxes; ``ir`` is static with ideal supplies on the TopMetal1 pins. ``record`` wrote the figures (``15 figures were written to runs/signoff.csv, not compared``)::
+
+    figures: bench_soft_symbols_per_kcycle=13.714 bench_latency_cycles_max=175 synth_cells=1.1553e+05
+      die_area_um2=4.1137e+06 core_area_um2=4.0094e+06 cell_area_um2=1.7537e+06 wire_length_um=6.9099e+06
+      power_mw=132.49 period_ns=7.14 setup_slack_ns=0.017122 hold_slack_ns=0.050869 timed_endpoints=55837
+      exceptions=20 excepted_endpoints=15172 max_delays_ns=81.42
+
+Setup is met by 17 ps at the slow corner (route 17: 1.9 ps), and hold by 51 ps at the fast corner.
+
+The project's own checks in the same command:
+
+- Liberty views against the routed macro: 935 figures a corner, largest 1.85%, 1.89% and 2.06% at slow, typical and fast; pins 37 of 37 pairs; abutted pair setup 3.905 / 5.080 / 5.719 ns and hold 0.859 / 0.501 / 0.301 ns. Their three bad-input cases fail as they must.
+- Clock report: fails at the slow corner, insertion 2.777 ns against 2.7 ns (latest sinks the combiner's registers), with skew 0.555 ns, within 0.6 ns; the fast corner passes (1.425 ns, 0.416 ns); the sample port spread is 0.015 ns and 0.009 ns.
+- Scan shift: failed in the command, because route 18's build folder had no build/flow/gplace.log, from which scripts/scan_shift.py reads the chains (``FAIL build/flow/gplace.log is missing``): the global placement database had been copied from route 13's build folder without its log. With route 13's log copied in (the same stage, its database byte for byte equal), ``make scan-shift ODB=build/flow/final.odb`` passed through all five chains with two seeds. On a clean checkout ``make`` writes the log with the database.
+- Four-state simulation: pass. Floorplan check and band check on the final database (0.13% of a unit's cell area outside its band at most, pockets 58.8% against 56.3%): pass.
+
+So ``signoff`` gives SIGNOFF PASS, but the design is not signed off while the clock report fails at the slow corner; that miss stands in signoff/pending under the key ``clock_report``.
+
 Route 17
 --------
 

@@ -4,21 +4,19 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 17 (runs/closure_6.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 17's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 18 (runs/closure_7.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-Route 17 (runs/closure_6.rst) is the layout of commit 7e9e237: route 13's routed database (commit d0194f2) through the first ECO round (route 15), the second (route 16, commit 3644861) and the third ECO round of commit 7e9e237. `make signoff SIGNOFF_ARGS=--record JOBS=10` on it gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report at the slow corner.
+Route 18 (runs/closure_7.rst) is what `make` builds at commit 433c3b0: route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
 
-At this commit the tree stage bands each SRAM clock pin by its own place (design review P25), so `make` builds route 18 from the tree stage on. Route 18 has been run through detailed routing only (runs/closure_6.rst): there the clock report passes at both corners (insertion 2.561 ns and skew 0.341 ns at the slow corner), and setup is -1.257 ns before any ECO round. The table below is route 17's; on a clean checkout `make signoff` runs route 18 to the end, which has not been done.
-
-| target | limit | measured on route 17 | run, commit |
+| target | limit | measured on route 18 | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.002 ns; recovery met | runs/signoff.rst, 7e9e237 |
-| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.052 ns at the fast corner | as above |
-| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.002 ns equals sign-off's (+0.001949 ns) | runs/closure_6.rst |
+| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.017 ns; recovery met | runs/signoff.rst, 433c3b0 |
+| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.051 ns at the fast corner | as above |
+| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.017 ns equals sign-off's (+0.017122 ns) | runs/closure_7.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
 | longest window-to-soft-word latency | none, it shows the scheduling margin | 175 cycles | as above |
 | bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation | runs/mutants.rst |
@@ -28,30 +26,30 @@ At this commit the tree stage bands each SRAM clock pin by its own place (design
 | netlist against RTL, equivalence, crossings, structure, gate simulation | pass | pass (`rtl`: 381 of 37,396 compare points rest on random cycles) | runs/signoff.rst |
 | utilization | 53% at RTL freeze | 53.4% at global placement | `make floorplan-check` |
 | outline | 4:1, die at most 4,113,700 um2 | 1014.24 x 4055.94 um die (4,113,686 um2), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
-| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.16% at most (sample store); pockets 58.5% against 56.2% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.959, 0.753, 0.016 ns (insertion and skew missed, the latest sink lane 1's weight macro clock pin); fast: 1.449, 0.425, 0.013 ns | `make clock-report`, runs/signoff.rst |
-| routing | no overflow, no violation, no open net | detailed route 0 violations; open nets found by the ECO rounds routed again (5 -> 0 in the third); `routing` passes | runs/signoff.rst |
+| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.13% at most (lane 1); pockets 58.8% against 56.3% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.777, 0.555, 0.015 ns (insertion missed, the latest sinks the combiner's registers behind trunk nets routed again by the ECO rounds); fast: 1.425, 0.416, 0.009 ns | `make clock-report`, runs/signoff.rst |
+| routing | no overflow, no violation, no open net | detailed route 0 violations; open nets found by the ECO rounds routed again (7 -> 0 in the third); `routing` passes | runs/signoff.rst |
 | antennas | none | none; `antenna` passes | runs/signoff.rst |
 | electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, the SRAM pins included | runs/signoff.rst |
 | static IR drop | 3% per rail | 0.101% on VDD and 0.093% on VSS, with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
 | DRC, LVS | clean, no waiver | both pass; DRC density not checked, the SRAMs are black boxes | runs/signoff.rst |
-| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.83%, 2.02% and 1.98% at slow, typical and fast | `make views-check`, runs/signoff.rst |
+| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.85%, 1.89% and 2.06% at slow, typical and fast | `make views-check`, runs/signoff.rst |
 | west and east sample pins | every pair at the same height, layer and shape | 37 of 37 pairs | as above |
-| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.978 / 5.118 / 5.737 ns, hold 0.910 / 0.532 / 0.322 ns at slow / typical / fast | as above |
+| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.905 / 5.080 / 5.719 ns, hold 0.859 / 0.501 / 0.301 ns at slow / typical / fast | as above |
 
 ## Status
 
-The design is not signed off. `signoff` gives SIGNOFF PASS on route 17, but the project's own clock report misses insertion (2.959 ns against 2.7 ns) and skew (0.753 ns against 0.6 ns) at the slow corner, which signoff/pending lists under `clock_report`; every other own check passes. No release has been made, and `signoff run --release` has not been run.
+The design is not signed off. `signoff` gives SIGNOFF PASS on route 18, but the project's own clock report misses insertion at the slow corner (2.777 ns against 2.7 ns), which signoff/pending lists under `clock_report`; skew (0.555 ns) and the fast corner are met, and every other own check passes. No release has been made, and `signoff run --release` has not been run.
 
-The third ECO round took route 16 from -0.129 to +0.002 ns of setup and from one antenna net to none, with hold met (runs/closure_6.rst). It sizes cells up and swaps pins on the extraction of the finished routing, which no earlier stage did after its last routing (design review P31), and it moves a hold cell whose input breaks the antenna ratio next to its driver (P32). Setup is met by 2 ps, so nothing is held in reserve.
+Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin by its own place, and the weight macro pins of lanes 1 and 2 no longer hang on shared gate copies (design review P25; route 17: insertion 2.959 ns, skew 0.753 ns). After detailed routing the clock report passed at both corners (2.561 ns at the slow corner); the ECO rounds then took setup from -1.257 to +0.017 ns and added the 0.22 ns of insertion (runs/closure_7.rst).
 
 Still open, with their causes:
 
-- Clock tree: the weight macros' clock pins of lanes 1 and 2 hang on gate copies that the tree stage made because it bands a macro by its centre, which for both macros is nearest the channel between them; the two copies share one tap in that channel, and its net routes round both macros (1,622 um, 0.695 ns extracted against 0.316 ns estimated). The tree stage now bands each SRAM clock pin by its own place; on route 18's global routes every SRAM clock pin comes before the latest register (2.680 ns, against 2.862 ns on route 13 with the weight macro pins at 3.153 ns), and setup and congestion are as before (design review P25, runs/closure_6.rst). On route 18's detailed routing the clock report passes at both corners (2.561 ns and 0.341 ns at the slow corner), but route 18 has not been through the ECO rounds or sign-off. Behind these pins, a lane 3 register at 2.811 ns sits behind another long gate tap, so the fix alone may leave insertion over 2.7 ns.
-- The repair buffers' places come from the placement stage; the second round moves them afterwards, and why the placement stage put them across the macros is not traced.
-- The ECO rounds' detailed router leaves the same clock trunk nets open without counting a violation; every round finds them by extraction and routes them again, but the router's cause is not known.
+- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch. Why the router leaves them open is not known; the fix is to keep the trunk nets' routing through the ECO rounds (design review P22).
+- Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit; 161 of the 188 buffers with a detour over 300 um belong to no unit. The second ECO round moves them afterwards; the fix in the global placement stage is not made (design review P29).
+- Setup is met by 17 ps.
 
-The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 17 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
+The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 18 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
 
 Other open items and known weaknesses:
 

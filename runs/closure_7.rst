@@ -27,7 +27,7 @@ The second ECO round on route 18
 The first line is the first timing of route 18 after the first ECO round, which does not time its own result: that round took setup from -1.257 to -0.560 ns on the extraction of the finished routing. The second round took it to -0.296 ns and hold to +0.050 ns, with 0 detailed-route violations and no antenna net. The router again left clock trunk nets open, as on every route since route 11 (design review P22), and the open-net step routed them again.
 
 The third ECO round and the finish stage on route 18
----------------------------------------------------
+----------------------------------------------------
 
 ``make flow-eco3`` ran flow/eco3.tcl, unchanged, from the second round's database in 81 minutes, with two of its three rounds; ``make layout`` then ran the finish stage in 12 minutes. The round's own lines (build/flow/eco3.log, build/flow/final.log)::
 

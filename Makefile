@@ -49,7 +49,7 @@ proofs:
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-flow:
 	$(MAKE) --no-print-directory flow-gplace
-	$(MAKE) --no-print-directory -j 6 --output-sync flow-check floorplan-check band-check check-cases ci-early
+	$(MAKE) --no-print-directory -j 6 --output-sync flow-check floorplan-check band-check wire-type-check check-cases ci-early
 
 ci-early:
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/gplace.odb --out build/signoff/early -j 2

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
 
 set out $::env(FLOW_BUILD)
 set ::clock_tree_built 1
@@ -8,6 +9,11 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# HELD CLOCK TRUNKS
+# The routers leave the wide clock trunk wires as they are (flow/eco_lib.tcl,
+# design review P22).
+eco_hold_trunks FIXED
 
 # Each net's pins, with their cells' masters and places, so that the nets
 # an edit touched can be found again afterwards.

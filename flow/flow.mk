@@ -121,7 +121,7 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/grt.odb FORCE
 	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS DROUTE_END_ITER)
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS REPAIR_MAX_TRANSITION)
+	$(call digest,$< flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS REPAIR_MAX_TRANSITION)
 
 # The second ECO round starts from the first round's database.
 $(FLOW_BUILD)/eco2.digest: $(FLOW_BUILD)/eco.odb FORCE
@@ -132,7 +132,7 @@ $(FLOW_BUILD)/eco3.digest: $(FLOW_BUILD)/eco2.odb FORCE
 	$(call digest,$< flow/eco3.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco3.odb FORCE
-	$(call digest,$< flow/finish.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
+	$(call digest,$< flow/finish.tcl flow/eco_lib.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
 
 # The last stage also writes the netlist, the GDS and the picture, from a
 # script of its own name.
@@ -198,7 +198,7 @@ check-cases: $(CASE_LOGS)
 $(FLOW_BUILD)/cases/%.log: tests/cases/flow/%.tcl $(FLOW_BUILD)/gplace.odb FORCE
 	@mkdir -p $(@D)
 	@script=flow/checks.tcl; \
-	case $< in */floorplan_*) script=scripts/check_floorplan.tcl;; */bands_*) script=scripts/check_bands.tcl;; esac; \
+	case $< in */floorplan_*) script=scripts/check_floorplan.tcl;; */bands_*) script=scripts/check_bands.tcl;; */wiretype_*) script=scripts/check_wire_type.tcl;; esac; \
 	expect=$$(sed -n 's/^# expect: //p' $<); \
 	test -n "$$expect" || { echo "FAIL $<: no expect line"; exit 1; }; \
 	if CHECK_STAGE=gplace CHECK_SDC=constraints/func.sdc CHECK_CASE=$< $(OPENROAD) $$script > $@.run 2>&1; then \
@@ -208,6 +208,14 @@ $(FLOW_BUILD)/cases/%.log: tests/cases/flow/%.tcl $(FLOW_BUILD)/gplace.odb FORCE
 	else \
 	  echo "ok   $<: $$(grep -m1 -F -- "$$expect" $@.run)"; mv $@.run $@; \
 	fi
+
+# WIRE TYPE
+# The ECO stages' re-encoding of the clock trunk wires, on a wire that the
+# check builds (scripts/check_wire_type.tcl); its bad input is a case above.
+.PHONY: wire-type-check
+wire-type-check: $(FLOW_BUILD)/gplace.odb
+	@CHECK_STAGE=gplace $(OPENROAD) scripts/check_wire_type.tcl > $(FLOW_BUILD)/wire_type.log 2>&1 \
+	  && grep "^wire type: passed" $(FLOW_BUILD)/wire_type.log || { tail -5 $(FLOW_BUILD)/wire_type.log; exit 1; }
 
 # CLOCK TREE
 # Insertion, skew and the sample port registers' spread, one corner a

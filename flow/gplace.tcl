@@ -8,8 +8,14 @@ set db [ord::get_db]
 # GLOBAL PLACEMENT
 # Cells take about 40% of the free rows. A target density of 0.6 lets each
 # unit gather at its macros' pins, and leaves room for the repair buffers.
+# The timing-driven pass weights the critical nets by trial repairs and then
+# undoes them (-keep_resize_below_overflow 0). Kept, its repair buffers
+# (9,160 and 144 on route 18) belong to no unit, so the band assignment
+# below left them where their unit stood before it was squeezed, up to
+# 850 um off the line from driver to loads (design review P29). The
+# placement stage repairs on the banded placement instead.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
 
 # BAND ASSIGNMENT
 # Left to itself the placer spreads a unit over two or three bands, and its

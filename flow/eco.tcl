@@ -279,6 +279,7 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
   check_antennas -report_file $reports/eco_antenna_opens_$round.rpt
   set antenna_nets [ant::antenna_violation_count]
+  eco_hold_trunks FIXED
 }
 file delete $out/eco_routed.odb
 

@@ -66,7 +66,7 @@ proc eco_worst_hold {} {
 # as it stands and routes round it, so each ECO stage holds every net with
 # a non-default rule FIXED, and the finish stage makes them ROUTED again.
 # A held net that a repair or a diode changes is found open by the open
-# net step and routed again as before.
+# net step, routed again as before, and held again.
 #
 # The wire is encoded again path by path with the new type, and the new
 # opcode stream must equal the old one except in the type bits of its path
@@ -306,6 +306,7 @@ proc eco_opens {stage tag} {
       -congestion_iterations $::env(GROUTE_ITERATIONS)
     detailed_route -output_drc $::reports/${tag}_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
     check_antennas -report_file $::reports/${tag}_antenna_opens_$round.rpt
+    eco_hold_trunks FIXED
   }
   return $rerouted
 }

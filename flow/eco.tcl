@@ -225,6 +225,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {i
       $inst setPlacementStatus LOCKED
     }
   }
+  eco_hold_trunks ROUTED
   repair_antennas sg13g2_antennanp -ratio_margin 10
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -232,6 +233,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {i
     }
   }
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
+  eco_hold_trunks FIXED
   check_antennas -report_file $reports/eco_antenna_$round.rpt
   set antenna_nets [ant::antenna_violation_count]
   puts "antennas after repair round $round: $antenna_nets nets"
@@ -262,7 +264,7 @@ for {set round 1} {1} {incr round} {
     lappend open_nets [[$inst findITerm $pin] getNet]
   }
   close $handle
-  set open_nets [lsort -unique $open_nets]
+  set open_nets [lsort -unique [concat $open_nets [eco_unwired_nets]]]
   puts "open nets after round [expr {$round - 1}]: [llength $open_nets] [lmap net $open_nets {$net getName}]"
   if {![llength $open_nets]} break
   if {$round > 2} {

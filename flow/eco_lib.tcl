@@ -65,8 +65,11 @@ proc eco_worst_hold {} {
 # (design review P22). The router takes a net whose wire is of type FIXED
 # as it stands and routes round it, so each ECO stage holds every net with
 # a non-default rule FIXED, and the finish stage makes them ROUTED again.
-# A held net that a repair or a diode changes is found open by the open
-# net step, routed again as before, and held again.
+# The antenna repair takes the wires of the nets it gives diodes, and the
+# router did not route such a net again while it was held, so the antenna
+# rounds release the hold and hold the nets again after their routing. A
+# held net that a repair changes otherwise is found open by the open net
+# step, routed again as before, and held again.
 #
 # The wire is encoded again path by path with the new type, and the new
 # opcode stream must equal the old one except in the type bits of its path
@@ -165,16 +168,39 @@ proc eco_set_wire_type {net type} {
 }
 
 # Sets every routed net with a non-default rule to the given wire type and
-# returns their names.
+# returns their names. A net with the rule and no wire is named too; the
+# open net step routes it.
 proc eco_hold_trunks {type} {
   set names {}
+  set unwired {}
   foreach net [$::block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+      continue
+    }
     eco_set_wire_type $net $type
     lappend names [$net getName]
   }
-  puts "wires of type $type: [llength $names] nets with a non-default rule: $names"
+  puts "wires of type $type: [llength $names] nets with a non-default rule: $names; without a wire: [llength $unwired] $unwired"
   return $names
+}
+
+# Signal nets of two pins or more that have no wire at all. The extraction
+# of the open net check does not list them, since their drivers have no
+# parasitics at all: on a trial of the held trunk wires, the antenna repair
+# took the wires of clock_trunk_1_net and clock_trunk_3_net, which got
+# diodes, the router did not route the held nets again, and the stage ended
+# with both unrouted and no open net listed (runs/closure_8.rst).
+proc eco_unwired_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # LEGALIZATION
@@ -245,6 +271,7 @@ proc eco_antennas {rounds tag} {
         $inst setPlacementStatus LOCKED
       }
     }
+    eco_hold_trunks ROUTED
     repair_antennas sg13g2_antennanp -ratio_margin 10
     foreach inst [$::block getInsts] {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -252,6 +279,7 @@ proc eco_antennas {rounds tag} {
       }
     }
     detailed_route -output_drc $::reports/${tag}_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
+    eco_hold_trunks FIXED
     check_antennas -report_file $::reports/${tag}_antenna_$round.rpt
     set nets [ant::antenna_violation_count]
     puts "$tag: antennas after repair round $round: $nets nets"
@@ -289,7 +317,7 @@ proc eco_opens {stage tag} {
       lappend open_nets [[$inst findITerm $pin] getNet]
     }
     close $handle
-    set open_nets [lsort -unique $open_nets]
+    set open_nets [lsort -unique [concat $open_nets [eco_unwired_nets]]]
     puts "$tag: open nets after round [expr {$round - 1}]: [llength $open_nets] [lmap net $open_nets {$net getName}]"
     if {![llength $open_nets]} break
     if {$round > 2} {

@@ -225,7 +225,6 @@ for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {i
       $inst setPlacementStatus LOCKED
     }
   }
-  eco_hold_trunks ROUTED
   repair_antennas sg13g2_antennanp -ratio_margin 10
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -233,7 +232,6 @@ for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {i
     }
   }
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
-  eco_hold_trunks FIXED
   check_antennas -report_file $reports/eco_antenna_$round.rpt
   set antenna_nets [ant::antenna_violation_count]
   puts "antennas after repair round $round: $antenna_nets nets"

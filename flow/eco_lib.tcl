@@ -65,11 +65,11 @@ proc eco_worst_hold {} {
 # (design review P22). The router takes a net whose wire is of type FIXED
 # as it stands and routes round it, so each ECO stage holds every net with
 # a non-default rule FIXED, and the finish stage makes them ROUTED again.
-# The antenna repair takes the wires of the nets it gives diodes, and the
-# router did not route such a net again while it was held, so the antenna
-# rounds release the hold and hold the nets again after their routing. A
-# held net that a repair changes otherwise is found open by the open net
-# step, routed again as before, and held again.
+# The antenna repair takes the wires of the held nets that it gives diodes,
+# and the router does not route them again; the open net step routes every
+# net left without a wire, as it routes open ones, and holds the trunks
+# again. Releasing the hold for the antenna rounds was tried and left all
+# nine trunk nets without a wire (runs/closure_8.rst).
 #
 # The wire is encoded again path by path with the new type, and the new
 # opcode stream must equal the old one except in the type bits of its path
@@ -271,7 +271,6 @@ proc eco_antennas {rounds tag} {
         $inst setPlacementStatus LOCKED
       }
     }
-    eco_hold_trunks ROUTED
     repair_antennas sg13g2_antennanp -ratio_margin 10
     foreach inst [$::block getInsts] {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -279,7 +278,6 @@ proc eco_antennas {rounds tag} {
       }
     }
     detailed_route -output_drc $::reports/${tag}_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
-    eco_hold_trunks FIXED
     check_antennas -report_file $::reports/${tag}_antenna_$round.rpt
     set nets [ant::antenna_violation_count]
     puts "$tag: antennas after repair round $round: $nets nets"

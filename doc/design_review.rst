@@ -221,7 +221,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
      - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
-     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst)
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst). Closure pass 8 held the nine trunk nets' wires as FIXED through the first ECO round, so that the router would route round them; the antenna repair took the wires of the two that got diodes (``clock_trunk_1_net``, ``clock_trunk_3_net``), and neither the antenna rounds' routing nor two rounds of the open-net step routed them again, while the open net check, which lists only partly extracted drivers, did not see them. Releasing the hold for the antenna rounds left all nine without a wire. The hold was withdrawn, and the ECO stages are route 18's again (runs/closure_8.rst). The open net check's blind spot for nets with no wire at all is covered only by the finish stage's check of unrouted nets
    * - P23
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
@@ -255,7 +255,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P29
      - serious
      - Repair buffers from the placement stage stand far off the line from their driver to their loads. On route 15 a probe counted 737 buffers and delay cells with a detour of over 100 um, and 9 of the 20 worst setup paths ran through one of 340 to 850 um: on the worst (-0.669 ns), ``place40767`` stood at y 1724 um, below the weight macros of lanes 1 and 2, between a ``nand2b_2`` at y 2098 um and its flop at y 2060 um, so the gate drove 215 fF through 0.88 ns. The buffers stood there already in route 13's placement database. Cause, traced on route 18's placement: they come from the global placement stage, not the placement stage. Its first pass is timing driven and keeps the repair buffers that it adds (9,160 and then 144, ``keep resizer changes at: 1``), and the band assignment after it moves only the cells of each unit, so a buffer whose name puts it in no unit (at the top level or straight under ``u_lane_array``) stays where the unit stood before its squeeze. The combiner stood from y 266 to 2,636 um and was squeezed into 11 to 963 um, and its ``place43139`` and ``place43103`` stayed at y 2,056 to 2,060 um above the lane 2 and 3 weight macros, with driver and loads near y 750 to 900 um. Of the 14,056 buffers and delay cells at the end of a replay of the placement stage, 4,353 belong to no unit, and 161 of the 188 with a detour over 300 um are among them. Legalization moved none of them: the detours were the same in databases written before each legalization.
-     - The second ECO round (flow/eco2.tcl) moves each buffer whose detour is over 100 um and whose output has under 0.1 ns of setup slack to a third of the way from its driver to the median of its loads, and legalizes it with every other cell locked. Weak gates of one size (``o21ai_1``, ``xnor2_1``) with over 0.5 ns of transition on failing paths get a ``sg13g2_buf_8`` at their output. The cause is not yet fixed, since a change to the global placement stage rebuilds every stage after it: the band assignment can take each buffer of no unit along with the unit of its loads, or the first pass can leave its buffers virtual (``-keep_resize_below_overflow 0``, not tried).
+     - The second ECO round (flow/eco2.tcl) moves each buffer whose detour is over 100 um and whose output has under 0.1 ns of setup slack to a third of the way from its driver to the median of its loads, and legalizes it with every other cell locked. Weak gates of one size (``o21ai_1``, ``xnor2_1``) with over 0.5 ns of transition on failing paths get a ``sg13g2_buf_8`` at their output. The cause is not yet fixed, since a change to the global placement stage rebuilds every stage after it: the band assignment can take each buffer of no unit along with the unit of its loads, or the first pass can leave its buffers virtual (``-keep_resize_below_overflow 0``, not tried). Closure pass 8 tried four changes to the global placement stage from one input (runs/closure_8.rst): undoing the buffers left the placement stage at -2.742 ns against route 18's -0.354 ns; moving every cell of no unit to its unit neighbours pulled the repeaters of nets between units to the nets' ends (-0.720 ns); moving only groups of such cells, joined through buffers, inverters and delay cells, whose unit neighbours all belong to one unit (730 of 1,855 cells) gave -0.349 ns at placement and -0.823 ns (TNS -67.3) at global route against -0.940 ns (TNS -123.6), with detours over 300 um down from 183 to 55. That last change is the candidate; it is not yet in the flow, since its routed layout has not been taken through the ECO rounds.
      - route 16 (runs/closure_5.rst)
    * - P30
      - serious

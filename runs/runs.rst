@@ -510,3 +510,30 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,753,700
      - signoff.rst, closure_7.rst
+   * - route 18 rebuilt (b0)
+     - commit 46b7a97's flow from synthesis on a new machine, through detailed routing: equal to route 18 at global route and at the start of the first ECO round
+     - -0.940 (global route); -1.257 (routed, extracted)
+     - -123.6; -59.1
+     - +0.031 fast
+     - 0
+     - 0
+     -
+     - closure_8.rst
+   * - global placement trials b1 to b4
+     - cells of no unit in the band assignment (design review P29): buffers undone (b1), every such cell to its unit neighbours (b2), groups of one unit (b3), groups joined through repeaters (b4, to detailed routing)
+     - b1 -2.742, b2 -0.720, b3 -0.420, b4 -0.349 (placement); b3 -0.910, b4 -0.823 (global route); b4 -1.227 (routed, extracted)
+     - b1 -379.5, b2 -25.3, b3 -14.3, b4 -10.0 (placement); b3 -94.7, b4 -67.3 (global route)
+     - b3 +0.046, b4 +0.037 fast (global route)
+     - 0 (b3, b4)
+     - 0 (b4)
+     -
+     - closure_8.rst
+   * - held trunk wires, three trials
+     - route 18's routed database through the first ECO round with the clock trunk nets' wires held FIXED: the trunk nets given antenna diodes were left without a wire each time; withdrawn
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - closure_8.rst

@@ -10,7 +10,7 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 
 ## Targets and results
 
-Route 18 (runs/closure_7.rst) is what `make` builds at commit 433c3b0: route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
+Route 18 (runs/closure_7.rst) is what `make` builds, at commit 433c3b0 and at this one, whose stage scripts are route 18's (the trials of closure pass 8 were withdrawn; its rebuild of route 18 on a new machine matched route 18 through the start of the first ECO round, runs/closure_8.rst): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
 
 | target | limit | measured on route 18 | run, commit |
 |---|---|---|---|
@@ -45,8 +45,8 @@ Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin b
 
 Still open, with their causes:
 
-- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch. Why the router leaves them open is not known; the fix is to keep the trunk nets' routing through the ECO rounds (design review P22).
-- Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit; 161 of the 188 buffers with a detour over 300 um belong to no unit. The second ECO round moves them afterwards; the fix in the global placement stage is not made (design review P29).
+- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 held the trunk wires as FIXED through the first ECO round so that the router would leave them alone; the trunk nets that the antenna repair gave diodes were then left with no wire at all, and the hold was withdrawn (runs/closure_8.rst). A hold would need the trunk nets' diodes in place before the first detailed routing of a session.
+- Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
 - Setup is met by 17 ps.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 18 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
@@ -56,7 +56,7 @@ Other open items and known weaknesses:
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
 - Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit (`make proofs`, in CI), and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
-- The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route.
+- The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passes it (closure pass 8's trials); the finish stage's check of unrouted nets catches such a net after the ECO rounds.
 - The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
 
 ## Tools and commands

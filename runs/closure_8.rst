@@ -206,6 +206,11 @@ Third trial. The wires stayed held through the antenna rounds, and the open net 
 
 The global router wrote its guides (938,618) and the detailed router ended without a message about either net. The trial was stopped before its third round, which would have stopped the stage.
 
-What the trials have in common, inferred and not traced: a net that the detailed router first read as FIXED is not routed by it again in the same session, even once its wire is gone, whether the wire was taken by the antenna repair (first and third trials) or encoded again as ROUTED (second trial, where all nine went). A probe showed that the re-encoding leaves the net's own flags as they were (``isWireAltered``, ``isWireOrdered``, ``isDisconnected`` all 0). A hold that can work would have to give the trunk nets their diodes before the first detailed routing of the session, for example in the route stage, or route a trunk net that gets a diode in a session of its own.
+What the trials have in common: a net that the detailed router has once read as FIXED in a session is not routed by it again in that session, even once its wire is gone, whether the wire was taken by the antenna repair (first and third trials) or encoded again as ROUTED (second trial, where all nine went). A probe showed that the re-encoding leaves the net's own flags as they were (``isWireAltered``, ``isWireOrdered``, ``isDisconnected`` all 0). Two further probes on a small design of the kit's flow (gcd, routed by OpenROAD-flow-scripts in a folder of its own, 2 threads) showed the rule itself. In one session, a net's wire held FIXED, a detailed routing, the wire destroyed between ``global_route -start_incremental`` and ``-end_incremental``, and a second detailed routing::
+
+    RESULT FIXED: net_1 has a wire after its wire was destroyed and routed again: 0
+    RESULT ROUTED: net_1 has a wire after its wire was destroyed and routed again: 1
+
+and the same database, written with the wire destroyed and read in a new session, was routed there (``RESULT new session: net_1 has a wire: 1``). So the router keeps the fixed state of a net for the session. A hold that can work must give the trunk nets their diodes before the first detailed routing of the session that holds them, for example in the route stage, or route a trunk net that gets a diode in a session of its own.
 
 Withdrawn. The ECO stages and the finish stage are again those of route 18 (commit 46b7a97), so ``make`` builds route 18. The re-encoding is kept in flow/wire_type.tcl, which no stage sources, with its check (``make wire-type-check``, in CI) and its bad-input case. The open net check still does not list a net with no wire at all; the finish stage's check of nets without wires does, after the ECO rounds. The clock insertion at the slow corner stays at route 18's 2.777 ns, in signoff/pending.

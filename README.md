@@ -45,7 +45,7 @@ Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin b
 
 Still open, with their causes:
 
-- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 held the trunk wires as FIXED through the first ECO round so that the router would leave them alone; the trunk nets that the antenna repair gave diodes were then left with no wire at all, and the hold was withdrawn (runs/closure_8.rst). A hold would need the trunk nets' diodes in place before the first detailed routing of a session.
+- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 held the trunk wires as FIXED through the first ECO round so that the router would leave them alone; the trunk nets that the antenna repair gave diodes were then left with no wire at all, and the hold was withdrawn (runs/closure_8.rst): the detailed router keeps a net it has read as FIXED fixed for the whole session, as probes on a small design showed. A hold would need the trunk nets' diodes in place before the first detailed routing of the session that holds them.
 - Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
 - Setup is met by 17 ps.
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
 
 set out $::env(FLOW_BUILD)
 set ::clock_tree_built 1
@@ -8,6 +9,11 @@ set block [ord::get_db_block]
 set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# HELD CLOCK TRUNKS
+# The routers leave the wide clock trunk wires as they are (flow/eco_lib.tcl,
+# design review P22).
+eco_hold_trunks FIXED
 
 # Each net's pins, with their cells' masters and places, so that the nets
 # an edit touched can be found again afterwards.
@@ -256,7 +262,7 @@ for {set round 1} {1} {incr round} {
     lappend open_nets [[$inst findITerm $pin] getNet]
   }
   close $handle
-  set open_nets [lsort -unique $open_nets]
+  set open_nets [lsort -unique [concat $open_nets [eco_unwired_nets]]]
   puts "open nets after round [expr {$round - 1}]: [llength $open_nets] [lmap net $open_nets {$net getName}]"
   if {![llength $open_nets]} break
   if {$round > 2} {
@@ -273,6 +279,7 @@ for {set round 1} {1} {incr round} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
   check_antennas -report_file $reports/eco_antenna_opens_$round.rpt
   set antenna_nets [ant::antenna_violation_count]
+  eco_hold_trunks FIXED
 }
 file delete $out/eco_routed.odb
 

@@ -31,6 +31,11 @@ set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
+# HELD CLOCK TRUNKS
+# The routers leave the wide clock trunk wires as they are (flow/eco_lib.tcl,
+# design review P22).
+eco_hold_trunks FIXED
+
 # EXTRACTED TIMING
 # As in the first round: the placement estimate first, so that nets which
 # the edits make or move get a wire model, then the SPEF of every net as it

@@ -32,6 +32,11 @@ set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
+# HELD CLOCK TRUNKS
+# The routers leave the wide clock trunk wires as they are (flow/eco_lib.tcl,
+# design review P22).
+eco_hold_trunks FIXED
+
 # The setup margin that the sizing aims at: legalization and routing of the
 # resized cells move the result by some tens of picoseconds.
 set setup_margin 0.1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
 
 # The constraints wait for the parasitics, so the checkpoint is read bare.
 set out $::env(FLOW_BUILD)
@@ -41,6 +42,11 @@ if {[catch {check_antennas -report_file $reports/final_antenna.rpt} message]} {
 } else {
   set antenna_nets [ant::antenna_violation_count]
 }
+
+# CLOCK TRUNKS
+# The ECO stages hold the trunk wires as FIXED; the hand-off views carry
+# them as ROUTED, as every other net.
+eco_hold_trunks ROUTED
 
 # NET NAMES
 # The clock-tree script gives a buffer and its output net one name, which

@@ -121,7 +121,7 @@ $(FLOW_BUILD)/route.digest: $(FLOW_BUILD)/grt.odb FORCE
 	$(call digest,$< flow/route.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS DROUTE_END_ITER)
 
 $(FLOW_BUILD)/eco.digest: $(FLOW_BUILD)/route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS REPAIR_MAX_TRANSITION)
+	$(call digest,$< flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS REPAIR_MAX_TRANSITION)
 
 # The second ECO round starts from the first round's database.
 $(FLOW_BUILD)/eco2.digest: $(FLOW_BUILD)/eco.odb FORCE
@@ -132,7 +132,7 @@ $(FLOW_BUILD)/eco3.digest: $(FLOW_BUILD)/eco2.odb FORCE
 	$(call digest,$< flow/eco3.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco3.odb FORCE
-	$(call digest,$< flow/finish.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
+	$(call digest,$< flow/finish.tcl flow/eco_lib.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
 
 # The last stage also writes the netlist, the GDS and the picture, from a
 # script of its own name.

@@ -18,11 +18,33 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DROUTE_END_ITER)
 
 # ANTENNAS
-# Counted here and repaired in the ECO stage, whose routing takes up the
-# nets with new diodes together with the repaired ones.
+# Repaired here, in rounds of diodes with every other cell locked, each
+# followed by detailed routing. The ECO stages hold the clock trunk wires
+# as FIXED, and the detailed router keeps a net that it has read as FIXED
+# fixed for the rest of its session: a held trunk net that their antenna
+# repair gave a diode lost its wire and was not routed again (design review
+# P22, runs/closure_8.rst). Here, before any hold, the trunk nets get their
+# diodes and are routed with them.
 check_antennas -report_file $reports/route_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
 puts "antennas after routing: $antenna_nets nets"
+for {set round 1} {$round <= $::env(ANTENNA_ITERATIONS) && $antenna_nets > 0} {incr round} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $::env(DROUTE_END_ITER)
+  check_antennas -report_file $reports/route_antenna_$round.rpt
+  set antenna_nets [ant::antenna_violation_count]
+  puts "antennas after repair round $round: $antenna_nets nets"
+}
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {

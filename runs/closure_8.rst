@@ -213,4 +213,42 @@ What the trials have in common: a net that the detailed router has once read as 
 
 and the same database, written with the wire destroyed and read in a new session, was routed there (``RESULT new session: net_1 has a wire: 1``). So the router keeps the fixed state of a net for the session. A hold that can work must give the trunk nets their diodes before the first detailed routing of the session that holds them, for example in the route stage, or route a trunk net that gets a diode in a session of its own.
 
-Withdrawn. The ECO stages and the finish stage are again those of route 18 (commit 46b7a97), so ``make`` builds route 18. The re-encoding is kept in flow/wire_type.tcl, which no stage sources, with its check (``make wire-type-check``, in CI) and its bad-input case. The open net check still does not list a net with no wire at all; the finish stage's check of nets without wires does, after the ECO rounds. The clock insertion at the slow corner stays at route 18's 2.777 ns, in signoff/pending.
+Fourth trial (build b5, from b0's global route database). The route stage repaired antennas itself, in three rounds of diodes with every other cell locked, each followed by detailed routing, as the first ECO round does; the ECO stages held the trunk wires as in the third trial. The route stage's own lines (build/flow/route.log)::
+
+    antennas after routing: 198 nets
+    antennas after repair round 1: 12 nets
+    antennas after repair round 2: 4 nets
+    antennas after repair round 3: 3 nets
+    detailed route: 0 violations
+
+Every trunk net had its wire, and a clock report on a copy of the database read::
+
+    clock report: route at the slow corner, extracted parasitics
+    clock report: worst setup slack -1.184 ns, u_combiner/_20635_/Q -> u_combiner/_20688_/D
+    clk      sinks 11679 (12 SRAM pins)  insertion 2.599 ns  skew 0.380 ns  earliest 2.219 ns
+    ports    sinks    37  spread 0.016 ns  from 2.529 to 2.545 ns
+    clock_report: passed
+
+against 2.561 ns, 0.341 ns and -1.257 ns on route 18's detailed routing.
+
+The first ECO round then held the nine trunk wires, repaired and routed, and its own antenna rounds and open net step left every trunk net with its wire (build/flow/eco.log)::
+
+    wires of type FIXED: 9 nets with a non-default rule: net52530 net52531 net52532 clock_trunk_0 clock_trunk_4 clock_trunk_3 clock_trunk_2 net52529 clock_trunk_1; without a wire: 0
+    routed: setup slow -1.184 ns (tns -58.3), hold slow 0.087, typ 0.079, fast 0.029 ns
+    antennas after repair round 3: 1 nets
+    open nets after round 0: 0
+    detailed route: 0 violations
+
+A clock report on a copy of its database::
+
+    clock report: eco at the slow corner, extracted parasitics
+    clock report: worst setup slack -0.571 ns, u_input_stage/_1260_/Q -> u_control/_50815_/D
+    clk      sinks 11679 (12 SRAM pins)  insertion 2.592 ns  skew 0.373 ns  earliest 2.219 ns
+    ports    sinks    37  spread 0.012 ns  from 2.547 to 2.559 ns
+    clock_report: passed
+
+Route 18 came out of its first ECO round at -0.560 ns, and its insertion had risen to 2.777 ns by the end of the ECO rounds; here the first round left the trunk as the route stage made it (2.599 to 2.592 ns). The second and third rounds and the finish stage were not run in this pass.
+
+Taken. The route stage's antenna rounds and the held trunk wires of the ECO stages (with the open net step also routing nets without a wire) are the flow that ``make`` builds from this pass on: route 19, b0's placement, tree and global route, through the changed route stage. Route 19 has been run through its first ECO round only; the views, runs/signoff.csv and the README's figures remain route 18's.
+
+The trials before the fourth stand as recorded above; their withdrawn state of the scripts was commit a0fcc4c.

@@ -537,3 +537,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_8.rst
+   * - route 19 (first ECO round)
+     - b0's global route database; route stage with three antenna rounds (198 -> 3 nets); first ECO round with the clock trunk wires held FIXED: every trunk wire kept, no open net; clock report passes (slow insertion 2.592 ns, skew 0.373 ns)
+     - -1.184 (routed); -0.571 (after the first ECO round)
+     - -58.3 (routed)
+     - +0.029 fast (routed)
+     - 0
+     - 0
+     -
+     - closure_8.rst

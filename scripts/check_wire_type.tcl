@@ -1,12 +1,13 @@
 # WIRE TYPE CHECK
-# flow/wire_type.tcl encodes a wire again as FIXED or ROUTED, and the new
-# opcode stream must equal the old one except in the wire type bits, or it
-# stops. This script runs that step on a wire that it builds on the
+# The ECO stages hold the clock trunk wires by encoding them again as FIXED,
+# and the finish stage as ROUTED (flow/eco_lib.tcl). Each time, the new
+# opcode stream must equal the old one except in the wire type bits, or the
+# stage stops. This script runs that step on a wire that it builds on the
 # global placement database (a Metal2 run, a via to Metal3, a Metal3 run, a
 # branch from a junction and one with an extension), and on the wires that
 # a case builds instead (tests/cases/flow/wiretype_*.tcl), each of which
 # must make it fail.
-source [file dirname [info script]]/../flow/wire_type.tcl
+source [file dirname [info script]]/../flow/eco_lib.tcl
 foreach lef [list $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef] {
   read_lef $lef
 }

@@ -10,7 +10,7 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 
 ## Targets and results
 
-Route 18 (runs/closure_7.rst) is what `make` builds, at commit 433c3b0 and at this one, whose stage scripts are route 18's (the trials of closure pass 8 were withdrawn; its rebuild of route 18 on a new machine matched route 18 through the start of the first ECO round, runs/closure_8.rst): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
+The figures below are route 18's (runs/closure_7.rst), what `make` built at commit 433c3b0. From closure pass 8 on, `make` builds route 19 (runs/closure_8.rst): route 18's placement, tree and global route, a route stage that repairs antennas, and ECO stages that hold the clock trunk wires; route 19 has been run through its first ECO round only, and is not signed off. Route 18 (433c3b0): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
 
 | target | limit | measured on route 18 | run, commit |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin b
 
 Still open, with their causes:
 
-- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 held the trunk wires as FIXED through the first ECO round so that the router would leave them alone; the trunk nets that the antenna repair gave diodes were then left with no wire at all, and the hold was withdrawn (runs/closure_8.rst): the detailed router keeps a net it has read as FIXED fixed for the whole session, as probes on a small design showed. A hold would need the trunk nets' diodes in place before the first detailed routing of the session that holds them.
+- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 holds the trunk wires as FIXED through the ECO rounds, so that the router leaves them as routed. The detailed router keeps a net it has read as FIXED fixed for the whole session (probes on a small design), so held trunk nets that the ECO rounds' antenna repair gave diodes lost their wires; the route stage now repairs antennas before any hold. On route 19 the first ECO round kept every trunk wire, and the clock report passed on its database (slow insertion 2.592 ns, skew 0.373 ns); the second and third rounds, the finish stage and sign-off have not been run (runs/closure_8.rst).
 - Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
 - Setup is met by 17 ps.
 
@@ -56,7 +56,7 @@ Other open items and known weaknesses:
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
 - Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit (`make proofs`, in CI), and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
-- The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passes it (closure pass 8's trials); the finish stage's check of unrouted nets catches such a net after the ECO rounds.
+- The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passed it in closure pass 8's trials; the step now adds every signal net without a wire, seen only on those trials' databases.
 - The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
 
 ## Tools and commands

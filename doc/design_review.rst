@@ -221,7 +221,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
      - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
-     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst). Closure pass 8 held the nine trunk nets' wires as FIXED through the first ECO round, so that the router would route round them; the antenna repair took the wires of the two that got diodes (``clock_trunk_1_net``, ``clock_trunk_3_net``), and neither the antenna rounds' routing nor two rounds of the open-net step routed them again, while the open net check, which lists only partly extracted drivers, did not see them. Releasing the hold for the antenna rounds left all nine without a wire. Probes on a small design showed why: the detailed router keeps a net that it once read as FIXED fixed for the rest of the session, and routes it again only in a new session. The route stage now repairs antennas itself, before any hold, and the ECO stages hold the trunk wires; on route 19 the first ECO round kept all nine trunk wires, the open-net step found none open and the slow-corner insertion read 2.592 ns (2.599 ns after the route stage), through the first ECO round only (runs/closure_8.rst). The open-net step now also routes nets with no wire at all, which its extraction does not list
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst). Closure pass 8 held the nine trunk nets' wires as FIXED through the first ECO round, so that the router would route round them; the antenna repair took the wires of the two that got diodes (``clock_trunk_1_net``, ``clock_trunk_3_net``), and neither the antenna rounds' routing nor a round of the open-net step routed them again, while the open net check, which lists only partly extracted drivers, did not see them. Releasing the hold for the antenna rounds left all nine without a wire. Probes on a small design showed why: the detailed router keeps a net that it once read as FIXED fixed for the rest of the session, and routes it again only in a new session. The route stage now repairs antennas itself, before any hold, and the ECO stages hold the trunk wires; on route 19 the first ECO round kept all nine trunk wires, the open-net step found none open and the slow-corner insertion read 2.592 ns (2.599 ns after the route stage), through the first ECO round only (runs/closure_8.rst). The open-net step now also routes nets with no wire at all, which its extraction does not list
    * - P23
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.

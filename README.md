@@ -41,6 +41,8 @@ The figures below are route 18's (runs/closure_7.rst), what `make` built at comm
 
 The design is not signed off. `signoff` gives SIGNOFF PASS on route 18, but the project's own clock report misses insertion at the slow corner (2.777 ns against 2.7 ns), which signoff/pending lists under `clock_report`; skew (0.555 ns) and the fast corner are met, and every other own check passes. No release has been made, and `signoff run --release` has not been run.
 
+`make` at this commit builds route 19, not route 18: its route stage repairs antennas and its ECO stages hold the clock trunk wires (closure pass 8, runs/closure_8.rst). Route 19 has been run through its first ECO round, where the clock report passed (slow insertion 2.592 ns); its later ECO rounds, finish stage, views and sign-off have not been run, so `make signoff` on a clean checkout would run them for the first time, and until then the `rebuilt` and `record` figures may differ from those committed.
+
 Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin by its own place, and the weight macro pins of lanes 1 and 2 no longer hang on shared gate copies (design review P25; route 17: insertion 2.959 ns, skew 0.753 ns). After detailed routing the clock report passed at both corners (2.561 ns at the slow corner); the ECO rounds then took setup from -1.257 to +0.017 ns and added the 0.22 ns of insertion (runs/closure_7.rst).
 
 Still open, with their causes:

@@ -220,8 +220,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P22
      - serious
      - The ECO stage's router left a clock trunk net open without counting a violation: on route 11 a 504 um Metal4 segment west of the core was gone after the ECO, the same three nets in two ECOs with different repairs, and only the finish stage's extraction noticed (three partly annotated drivers). The layout would have failed LVS.
-     - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. The router's cause is not known.
-     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst). Closure pass 8 held the nine trunk nets' wires as FIXED through the first ECO round, so that the router would route round them; the antenna repair took the wires of the two that got diodes (``clock_trunk_1_net``, ``clock_trunk_3_net``), and neither the antenna rounds' routing nor a round of the open-net step routed them again, while the open net check, which lists only partly extracted drivers, did not see them. Releasing the hold for the antenna rounds left all nine without a wire. Probes on a small design showed why: the detailed router keeps a net that it once read as FIXED fixed for the rest of the session, and routes it again only in a new session. The route stage now repairs antennas itself, before any hold, and the ECO stages hold the trunk wires; on route 19 the first ECO round kept all nine trunk wires, the open-net step found none open and the slow-corner insertion read 2.592 ns (2.599 ns after the route stage), through the first ECO round only (runs/closure_8.rst). The open-net step now also routes nets with no wire at all, which its extraction does not list
+     - The ECO stage extracts its result in a session of its own, routes every net that the extraction finds open again (two rounds at most) and stops if one stays open. From route 19 on, the route stage repairs antennas before any hold, and the ECO stages hold the nine trunk nets' wires as FIXED, so that the router routes round them. Why the router left trunk nets open in the earlier ECO rounds was not traced.
+     - flow/opens.tcl, which listed the three drivers on route 11's ECO database; runs/closure_3.rst; on routes 13, 14 and 15 the step routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again after the stage's hold repair, and a scan path between the estimator and the combiner, with 0.34 ns of clock skew between their bands, missed hold by 0.067 to 0.108 ns at sign-off, which the stage's own hold repair had not seen (the likely cause, not traced); design review P30 times hold after the step, and on route 16 the step routed three trunk nets again and hold was met (+0.021 ns at the fast corner) without a further round. The router's cause is still not known. On route 18 the same nets, routed again in each ECO round, kept their length but took two to three times the vias and runs on Metal2 and Metal3 (``clock_trunk_4``: 27 vias and 1,336 ohm after detailed routing, 70 vias and 2,311 ohm after the second round), and the clock insertion at the slow corner rose from 2.561 ns to 2.777 ns on the combiner's branch. Every net routed again there carries the tree stage's ``clock_trunk`` non-default rule, and the antenna rounds had put diodes on four of them (runs/closure_7.rst). Closure pass 8 held the nine trunk nets' wires as FIXED through the first ECO round, so that the router would route round them; the antenna repair took the wires of the two that got diodes (``clock_trunk_1_net``, ``clock_trunk_3_net``), and neither the antenna rounds' routing nor a round of the open-net step routed them again, while the open net check, which lists only partly extracted drivers, did not see them. Releasing the hold for the antenna rounds left all nine without a wire. Probes on a small design showed why: the detailed router keeps a net that it once read as FIXED fixed for the rest of the session, and routes it again only in a new session. The route stage now repairs antennas itself, before any hold, and the ECO stages hold the trunk wires; on route 19 the first ECO round kept all nine trunk wires, the open-net step found none open and the slow-corner insertion read 2.592 ns (2.599 ns after the route stage), through the first ECO round only (runs/closure_8.rst). The open-net step now also routes nets with no wire at all, which its extraction does not list. Route 19's second and third ECO rounds kept all nine trunk wires too and found no open net, and on the finished layout the clock report passed at both corners (slow: insertion 2.594 ns, skew 0.376 ns; fast: 1.236 ns, 0.228 ns; runs/closure_9.rst)
    * - P23
      - serious
      - On route 12 the worst setup path (-0.779 ns at the slow corner) ran from an accumulator's symbol number through the order compare, the priority over the 16 accumulators and the select of the sums into the combiner's emit registers, 6.5 ns of logic in one cycle.
@@ -272,3 +272,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - A hold cell at the load end of a long wire breaks the Metal2 antenna ratio at its input. On route 16 ``hold54064`` (``dlygate4sd3_1``) on ``res_h_init[0]`` stood 170 um from its driving flop at the far end of one Metal2 run (ratio 332 against 200). Three rounds of diodes did not help, because the router joined the diodes, placed 30 to 38 um from the cell, to the net above Metal2.
      - The third ECO round moves a buffer or delay cell whose input still breaks a ratio next to the output of its driver, so the long wire hangs on its output, where the gate ratio does not apply. Why the hold repair puts its cells at the load end was not traced.
      - route 17 (runs/closure_6.rst)
+   * - P33
+     - serious
+     - The ECO rounds hold the clock trunk wires as FIXED (P22), and the detailed router spaces the nets it routes from a FIXED wire as if it had the layer's default width, not its non-default rule's (``clock_trunk``, 0.40 um on Metal2 to Metal5). On route 19 the second and third rounds routed two nets 0.12 um from ``clock_trunk_4_net``'s wide Metal3 run and as close to its Metal5 via, the router counted no violation, and sign-off's ``routing`` and ``drc`` failed on five misses (M3.b, M3.e, M5.b).
+     - A fourth ECO round (flow/eco4.tcl) makes the trunk wires ROUTED again and runs the detailed router on the routing as it stands, which reads them with their rule and repairs what it finds, followed by the antenna rounds and the open net step; the stage stops if the router leaves a violation.
+     - route 19 (runs/closure_9.rst): the router found 46 misses of the rule's spacing and repaired them; it left five trunk nets open, which the open net step routed again

@@ -3,7 +3,7 @@ source [file dirname [info script]]/eco_lib.tcl
 
 # The constraints wait for the parasitics, so the checkpoint is read bare.
 set out $::env(FLOW_BUILD)
-read_db $out/eco3.odb
+read_db $out/eco5.odb
 set block [ord::get_db_block]
 set platform $::env(PLATFORM_DIR)
 set reports $out/reports

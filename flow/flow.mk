@@ -68,7 +68,7 @@ define digest
 endef
 
 .PHONY: flow-synth flow-floorplan flow-grid flow-gplace flow-place flow-groute flow-cts flow-grt \
-  flow-route flow-eco flow-eco2 flow-eco3 flow-final layout flow-clean
+  flow-route flow-eco flow-eco2 flow-eco3 flow-eco4 flow-eco5 flow-final layout flow-clean
 
 FORCE:
 
@@ -84,6 +84,8 @@ flow-route: $(FLOW_BUILD)/route.odb
 flow-eco: $(FLOW_BUILD)/eco.odb
 flow-eco2: $(FLOW_BUILD)/eco2.odb
 flow-eco3: $(FLOW_BUILD)/eco3.odb
+flow-eco4: $(FLOW_BUILD)/eco4.odb
+flow-eco5: $(FLOW_BUILD)/eco5.odb
 flow-final: $(FLOW_BUILD)/final.odb
 
 # SYNTHESIS
@@ -131,7 +133,13 @@ $(FLOW_BUILD)/eco2.digest: $(FLOW_BUILD)/eco.odb FORCE
 $(FLOW_BUILD)/eco3.digest: $(FLOW_BUILD)/eco2.odb FORCE
 	$(call digest,$< flow/eco3.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
-$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco3.odb FORCE
+$(FLOW_BUILD)/eco4.digest: $(FLOW_BUILD)/eco3.odb FORCE
+	$(call digest,$< flow/eco4.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
+
+$(FLOW_BUILD)/eco5.digest: $(FLOW_BUILD)/eco4.odb FORCE
+	$(call digest,$< flow/eco5.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
+
+$(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco5.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/eco_lib.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
 
 # The last stage also writes the netlist, the GDS and the picture, from a
@@ -147,7 +155,7 @@ layout: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \
   $(FLOW_BUILD)/groute.odb: FLOW_THREADS = $(PLACE_THREADS)
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.odb: FLOW_THREADS = $(CTS_THREADS)
-$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/final.odb: FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco2.odb $(FLOW_BUILD)/eco3.odb $(FLOW_BUILD)/eco4.odb $(FLOW_BUILD)/eco5.odb $(FLOW_BUILD)/final.odb: FLOW_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.digest
 	$(OPENROAD) flow/$*.tcl > $(FLOW_BUILD)/$*.log 2>&1 || { tail -20 $(FLOW_BUILD)/$*.log; exit 1; }

@@ -10,7 +10,7 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 
 ## Targets and results
 
-The figures below are route 18's (runs/closure_7.rst), what `make` built at commit 433c3b0. From closure pass 8 on, `make` builds route 19 (runs/closure_8.rst): route 18's placement, tree and global route, a route stage that repairs antennas, and ECO stages that hold the clock trunk wires; route 19 has been run through its first ECO round only, and is not signed off. Route 18 (433c3b0): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
+The figures below are route 18's (runs/closure_7.rst), what `make` built at commit 433c3b0. From closure pass 8 on, `make` builds route 19 (runs/closure_8.rst, runs/closure_9.rst): route 18's placement, tree and global route, a route stage that repairs antennas, and ECO stages that hold the clock trunk wires, now with a fourth and a fifth round; route 19 is not signed off (see Status). Route 18 (433c3b0): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
 
 | target | limit | measured on route 18 | run, commit |
 |---|---|---|---|
@@ -39,19 +39,20 @@ The figures below are route 18's (runs/closure_7.rst), what `make` built at comm
 
 ## Status
 
-The design is not signed off. `signoff` gives SIGNOFF PASS on route 18, but the project's own clock report misses insertion at the slow corner (2.777 ns against 2.7 ns), which signoff/pending lists under `clock_report`; skew (0.555 ns) and the fast corner are met, and every other own check passes. No release has been made, and `signoff run --release` has not been run.
+The design is not signed off, and no release has been made; `signoff run --release` has not been run. The last layout that `signoff` passed is route 18 (433c3b0), whose figures the table above gives; on it the project's own clock report missed insertion at the slow corner (2.777 ns against 2.7 ns).
 
-`make` at this commit builds route 19, not route 18: its route stage repairs antennas and its ECO stages hold the clock trunk wires (closure pass 8, runs/closure_8.rst). Route 19 has been run through its first ECO round, where the clock report passed (slow insertion 2.592 ns); its later ECO rounds, finish stage, views and sign-off have not been run, so `make signoff` on a clean checkout would run them for the first time, and until then the `rebuilt` and `record` figures may differ from those committed.
+Route 19 (closure passes 8 and 9, runs/closure_8.rst, runs/closure_9.rst) closes that miss: its route stage repairs antennas before any hold, and its ECO rounds hold the clock trunk wires, which kept their routing through all three rounds. On route 19 through its third ECO round and the finish stage, `make signoff SIGNOFF_ARGS=--record JOBS=10` (commit 93d0c29) gave SIGNOFF FAIL on `routing` and `drc` alone: setup +0.006 ns, hold +0.051 ns, and the project's own checks all passed, the clock report at both corners among them (slow: insertion 2.594 ns, skew 0.376 ns; fast: 1.236 ns, 0.228 ns). The failures are five spacing misses at one place, where the ECO rounds routed two nets as close to a held trunk wire as if it had the default width, not the wider width of its non-default rule (design review P33). runs/signoff.csv holds that run's figures.
 
-Route 18 closes the clock's skew: the tree stage now bands each SRAM clock pin by its own place, and the weight macro pins of lanes 1 and 2 no longer hang on shared gate copies (design review P25; route 17: insertion 2.959 ns, skew 0.753 ns). After detailed routing the clock report passed at both corners (2.561 ns at the slow corner); the ECO rounds then took setup from -1.257 to +0.017 ns and added the 0.22 ns of insertion (runs/closure_7.rst).
+`make` at this commit builds route 19 with two further ECO rounds: the fourth (flow/eco4.tcl) makes the trunk wires ROUTED and lets the detailed router check and repair the routing as it stands (46 misses of the rule's spacing repaired, four trunk nets left open and routed again by the open net step, 0 violations), and the fifth (flow/eco5.tcl) repairs the hold that the rerouted trunk nets cost (-0.018 ns at the fast corner after the fourth round). The fifth round's run, the finish stage, the views and sign-off of this flow are described in runs/closure_9.rst as far as they were run; the committed views and picture are those of route 19 through its third round.
 
 Still open, with their causes:
 
-- Clock insertion: in every ECO round the detailed router leaves the clock trunk nets open, all of them nets with the tree stage's `clock_trunk` non-default rule, four of them with antenna diodes added; the open-net step routes them again with two to three times the vias and runs on Metal2 and Metal3 (`clock_trunk_4`: 1,336 to 2,311 ohm), which puts 0.27 ns on the combiner's branch (design review P22). Closure pass 8 holds the trunk wires as FIXED through the ECO rounds, so that the router leaves them as routed. The detailed router keeps a net it has read as FIXED fixed for the whole session (probes on a small design), so held trunk nets that the ECO rounds' antenna repair gave diodes lost their wires; the route stage now repairs antennas before any hold. On route 19 the first ECO round kept every trunk wire, and the clock report passed on its database (slow insertion 2.592 ns, skew 0.373 ns); the second and third rounds, the finish stage and sign-off have not been run (runs/closure_8.rst).
+- Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more (runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
 - Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
-- Setup is met by 17 ps.
+- Setup is met by 6 to 7 ps on route 19 (17 ps on route 18).
+- The finish stage's own check does not judge hold: on route 19 after the fourth ECO round it printed `finish: passed` with hold at -0.018 ns at the fast corner. Sign-off's `slack` judges hold.
 
-The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 18 and held equal to the rebuilt ones by sign-off's `rebuilt` check.
+The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19 through its third ECO round (commit 93d0c29), and sign-off's `rebuilt` check holds them equal to the rebuilt ones; the fourth and fifth rounds change the layout, so the views must be rebuilt and committed again (`make views views-update`) once their flow is signed off.
 
 Other open items and known weaknesses:
 
@@ -71,7 +72,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |
-| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make layout` | detailed route, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), and the final database, netlist, GDS and picture |
+| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), and the final database, netlist, GDS and picture |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match and the abutted pair |
 | `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases` | each own check on its bad inputs, which must fail |

@@ -24,7 +24,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 140 MHz
-     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 18 it is 2.78 ns at the slow and 1.43 ns at the fast corner (extracted; the latest sinks are the combiner's registers, behind clock trunk nets that the ECO rounds routed again, runs/closure_7.rst), with the sample port registers at 2.554 to 2.569 ns and 1.196 to 1.205 ns, which the chip's spine must match
+     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 19 it is 2.64 ns at the slow and 1.32 ns at the fast corner (extracted, runs/closure_9.rst), with the sample port registers at 2.546 to 2.559 ns and 1.187 to 1.195 ns, which the chip's spine must match
    * - ``cfg_clk``
      - 50 MHz
      - asynchronous to ``clk``; the block synchronizes every crossing itself
@@ -178,7 +178,7 @@ If the clock of ``b`` arrives later than that of ``a`` by some offset, hold slac
 Results
 ~~~~~~~
 
-The figures below are from ``make views-check`` in ``make signoff`` on route 18, the layout of closure pass 7 (runs/closure_7.rst), on which ``signoff`` passes.
+The figures below are from ``make views-check`` in ``make signoff`` on route 19, the layout of closure pass 9 (runs/closure_9.rst), on which ``signoff`` passes.
 
 .. list-table:: Abutted pair
    :header-rows: 1
@@ -189,22 +189,22 @@ The figures below are from ``make views-check`` in ``make signoff`` on route 18,
      - latest clock-to-output
      - added uncertainty
    * - slow
-     - 3.905 ns
-     - 0.859 ns
-     - 3.964 ns
-     - 0.198 ns
+     - 3.914 ns
+     - 1.472 ns
+     - 3.947 ns
+     - 0.197 ns
    * - typical
-     - 5.080 ns
-     - 0.501 ns
-     - 2.509 ns
+     - 5.075 ns
+     - 0.881 ns
+     - 2.497 ns
      - 0.125 ns
    * - fast
-     - 5.719 ns
-     - 0.301 ns
-     - 1.695 ns
+     - 5.707 ns
+     - 0.555 ns
+     - 1.693 ns
      - 0.085 ns
 
-The clock of ``b`` may thus arrive from 3.90 ns before to 0.30 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
+The clock of ``b`` may thus arrive from 3.91 ns before to 0.55 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
 
 .. list-table:: Views against the routed database
    :header-rows: 1

@@ -167,3 +167,32 @@ The round as committed holds the trunk wires FIXED, as the first three rounds do
     eco5_r1: open nets after round 0: 0
     eco5 round 1, routed: setup slow 0.007 ns (tns 0.0), hold slow 0.139, typ 0.103, fast 0.023 ns
     detailed route: 0 violations
+
+Sign-off of route 19
+--------------------
+
+After the finish stage (setup +0.007 ns at the slow corner, hold +0.023 ns at the fast corner, ``finish: passed``), ``make views``, ``make views-update`` and ``make signoff SIGNOFF_ARGS=--record JOBS=10`` gave ``SIGNOFF PASS moab_mud: 30 passed``, routing and drc among them, so the nets that the fifth round routed with the trunk wires held left no miss; the project's own checks all passed (runs/signoff.rst). The fourth round's trunk routing moved the clock: slow-corner insertion 2.641 ns and skew 0.440 ns (2.594 ns and 0.376 ns after the third round), fast 1.324 ns and 0.325 ns, within 2.7 ns and 0.6 ns.
+
+.. list-table:: Route 19 through its ECO rounds
+   :header-rows: 1
+
+   * - after
+     - setup (slow)
+     - hold (fast)
+     - slow insertion, skew
+     - sign-off
+   * - third ECO round
+     - +0.006 ns
+     - +0.051 ns
+     - 2.594 ns, 0.376 ns
+     - FAIL: routing, drc (five spacing misses at a trunk wire)
+   * - fourth ECO round
+     - +0.007 ns
+     - -0.018 ns
+     - 2.597 ns, 0.395 ns (the probe of the stage)
+     - not run
+   * - fifth ECO round
+     - +0.007 ns
+     - +0.023 ns
+     - 2.641 ns, 0.440 ns
+     - PASS, 30 checks

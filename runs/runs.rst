@@ -546,3 +546,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_8.rst
+   * - route 19 (third ECO round)
+     - ECO rounds 2 and 3 and the finish stage with the trunk wires held: all nine kept, clock report passes (2.594 ns, 0.376 ns); sign-off FAIL on routing and drc, five spacing misses at a held trunk wire (design review P33)
+     - +0.006
+     - 0
+     - +0.051 fast
+     - 0
+     - 5 (routing, drc)
+     - 1,751,200
+     - closure_9.rst
+   * - route 19
+     - fourth ECO round (routing repaired with the trunk wires ROUTED, four trunk nets routed again) and fifth (64 hold buffers); SIGNOFF PASS, own checks pass (2.641 ns, 0.440 ns)
+     - +0.007
+     - 0
+     - +0.023 fast
+     - 0
+     - 0 (drc passes)
+     - 1,752,900
+     - signoff.rst, closure_9.rst

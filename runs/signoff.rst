@@ -1,6 +1,30 @@
 Sign-off runs
 =============
 
+Route 19
+--------
+
+Route 19 is the layout of closure passes 8 and 9 (runs/closure_8.rst, runs/closure_9.rst): route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds (the first three with the clock trunk wires held, the fourth checking the routing with them read by their rule, the fifth repairing hold) and the finish stage, built by the flow of commit 94dd6c1. With its views built and copied into views/ (``make views``, ``make views-update``), ``make signoff SIGNOFF_ARGS=--record JOBS=10`` ran in the checkout of commit 94dd6c1 with those views, the layout picture and signoff/pending empty, all committed in the commit that follows it. The verdict::
+
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+``drc`` took 2,300 s, ``routing`` 627 s and ``slack`` 206 s from the start of the run. ``record`` wrote the figures::
+
+    figures: bench_soft_symbols_per_kcycle=13.714 bench_latency_cycles_max=175 synth_cells=1.1553e+05
+      die_area_um2=4.1137e+06 core_area_um2=4.0094e+06 cell_area_um2=1.7529e+06 wire_length_um=6.902e+06
+      power_mw=132.45 period_ns=7.14 setup_slack_ns=0.00724 hold_slack_ns=0.022613 timed_endpoints=55841
+      exceptions=20 excepted_endpoints=15180 max_delays_ns=81.42
+
+Setup is met by 7 ps at the slow corner and hold by 23 ps at the fast corner, as the finish stage read them (0.007 ns, 0.023 ns).
+
+The project's own checks in the same command, all passed (the command's exit status 0):
+
+- Liberty views against the routed macro: 935 figures a corner, largest 1.85%, 1.89% and 2.06% at slow, typical and fast; pins 37 of 37 pairs; abutted pair setup 3.914 / 5.075 / 5.707 ns and hold 1.472 / 0.881 / 0.555 ns at slow / typical / fast. The three bad-input cases fail as they must.
+- Clock report: slow corner insertion 2.641 ns, skew 0.440 ns, sample port spread 0.013 ns (2.546 to 2.559 ns); fast corner 1.324 ns, 0.325 ns, 0.008 ns (1.187 to 1.195 ns).
+- Scan shift through all five chains with two seeds; four-state simulation; floorplan check; band check on the final database (0.13% of a unit's cell area outside its band at most).
+
+The earlier run on route 19 through its third ECO round (commit 93d0c29) gave SIGNOFF FAIL on ``routing`` and ``drc`` (runs/closure_9.rst). ``signoff run --release`` has not been run on route 19.
+
 Route 18
 --------
 

@@ -4,19 +4,19 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 18 (runs/closure_7.rst), the last routed layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 19 (runs/closure_9.rst), the signed-off layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-The figures below are route 18's (runs/closure_7.rst), what `make` built at commit 433c3b0. From closure pass 8 on, `make` builds route 19 (runs/closure_8.rst, runs/closure_9.rst): route 18's placement, tree and global route, a route stage that repairs antennas, and ECO stages that hold the clock trunk wires, now with a fourth and a fifth round; route 19 is not signed off (see Status). Route 18 (433c3b0): route 13's placement through the tree stage that bands each SRAM clock pin by its own place (design review P25), global and detailed routing, the three ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` at that commit gave SIGNOFF PASS from `signoff` (30 checks passed, runs/signoff.rst) and renewed runs/signoff.csv; of the project's own checks in the same command, all passed except the clock report's insertion at the slow corner (the scan shift once the build folder's missing global placement log was supplied, runs/signoff.rst).
+The figures below are route 19's (runs/closure_9.rst, runs/signoff.rst), built by the flow of commit 94dd6c1 and recorded with its views in the commit after it: route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed) and renewed runs/signoff.csv, and every own check in the same command passed. Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before it that `signoff` passed.
 
-| target | limit | measured on route 18 | run, commit |
+| target | limit | measured on route 19 | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.017 ns; recovery met | runs/signoff.rst, 433c3b0 |
-| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.051 ns at the fast corner | as above |
-| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.017 ns equals sign-off's (+0.017122 ns) | runs/closure_7.rst |
+| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.007 ns; recovery met | runs/signoff.rst, 94dd6c1 |
+| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.023 ns at the fast corner | as above |
+| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.007 ns equals sign-off's (+0.00724 ns) | runs/closure_9.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
 | longest window-to-soft-word latency | none, it shows the scheduling margin | 175 cycles | as above |
 | bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation | runs/mutants.rst |
@@ -27,32 +27,30 @@ The figures below are route 18's (runs/closure_7.rst), what `make` built at comm
 | utilization | 53% at RTL freeze | 53.4% at global placement | `make floorplan-check` |
 | outline | 4:1, die at most 4,113,700 um2 | 1014.24 x 4055.94 um die (4,113,686 um2), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
 | units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.13% at most (lane 1); pockets 58.8% against 56.3% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.777, 0.555, 0.015 ns (insertion missed, the latest sinks the combiner's registers behind trunk nets routed again by the ECO rounds); fast: 1.425, 0.416, 0.009 ns | `make clock-report`, runs/signoff.rst |
-| routing | no overflow, no violation, no open net | detailed route 0 violations; open nets found by the ECO rounds routed again (7 -> 0 in the third); `routing` passes | runs/signoff.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.641, 0.440, 0.013 ns; fast: 1.324, 0.325, 0.008 ns | `make clock-report`, runs/signoff.rst |
+| routing | no overflow, no violation, no open net | detailed route 0 violations; trunk nets left open by the fourth ECO round routed again (4 -> 0); `routing` passes | runs/signoff.rst |
 | antennas | none | none; `antenna` passes | runs/signoff.rst |
 | electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, the SRAM pins included | runs/signoff.rst |
-| static IR drop | 3% per rail | 0.101% on VDD and 0.093% on VSS, with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
+| static IR drop | 3% per rail | 0.103% worst rail (1.23 mV), with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
 | DRC, LVS | clean, no waiver | both pass; DRC density not checked, the SRAMs are black boxes | runs/signoff.rst |
 | Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.85%, 1.89% and 2.06% at slow, typical and fast | `make views-check`, runs/signoff.rst |
 | west and east sample pins | every pair at the same height, layer and shape | 37 of 37 pairs | as above |
-| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.905 / 5.080 / 5.719 ns, hold 0.859 / 0.501 / 0.301 ns at slow / typical / fast | as above |
+| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.914 / 5.075 / 5.707 ns, hold 1.472 / 0.881 / 0.555 ns at slow / typical / fast | as above |
 
 ## Status
 
-The design is not signed off, and no release has been made; `signoff run --release` has not been run. The last layout that `signoff` passed is route 18 (433c3b0), whose figures the table above gives; on it the project's own clock report missed insertion at the slow corner (2.777 ns against 2.7 ns).
+Route 19 is signed off: `make signoff SIGNOFF_ARGS=--record JOBS=10` on it gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty (runs/signoff.rst). It was run in the checkout of commit 94dd6c1 with a build folder whose stages `make` had built from those scripts (the route and first ECO stages were shown to rebuild byte for byte from the committed scripts, runs/closure_9.rst), not from a clean checkout. No release has been made: `signoff run signoff/moab_mud.toml --release` has not been run, and the README names no release commit yet.
 
-Route 19 (closure passes 8 and 9, runs/closure_8.rst, runs/closure_9.rst) closes that miss: its route stage repairs antennas before any hold, and its ECO rounds hold the clock trunk wires, which kept their routing through all three rounds. On route 19 through its third ECO round and the finish stage, `make signoff SIGNOFF_ARGS=--record JOBS=10` (commit 93d0c29) gave SIGNOFF FAIL on `routing` and `drc` alone: setup +0.006 ns, hold +0.051 ns, and the project's own checks all passed, the clock report at both corners among them (slow: insertion 2.594 ns, skew 0.376 ns; fast: 1.236 ns, 0.228 ns). The failures are five spacing misses at one place, where the ECO rounds routed two nets as close to a held trunk wire as if it had the default width, not the wider width of its non-default rule (design review P33). runs/signoff.csv holds that run's figures.
-
-`make` at this commit builds route 19 with two further ECO rounds: the fourth (flow/eco4.tcl) makes the trunk wires ROUTED and lets the detailed router check and repair the routing as it stands (46 misses of the rule's spacing repaired, four trunk nets left open and routed again by the open net step, 0 violations), and the fifth (flow/eco5.tcl) repairs the hold that the rerouted trunk nets cost (-0.018 ns at the fast corner after the fourth round). The fifth round's run, the finish stage, the views and sign-off of this flow are described in runs/closure_9.rst as far as they were run; the committed views and picture are those of route 19 through its third round.
+Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.777 ns at the slow corner): the route stage repairs antennas before any hold, and the first three ECO rounds hold the clock trunk wires. The first sign-off run of route 19, through its third ECO round (commit 93d0c29), failed `routing` and `drc` on five spacing misses at a held trunk wire (design review P33); the fourth ECO round repairs the routing with the trunk wires read by their rule, and the fifth repairs the hold that this cost.
 
 Still open, with their causes:
 
-- Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more (runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
+- Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 19 they did not (`routing` and `drc` pass, runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
 - Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
-- Setup is met by 6 to 7 ps on route 19 (17 ps on route 18).
+- Setup is met by 7 ps and hold by 23 ps on route 19 (17 ps and 51 ps on route 18).
 - The finish stage's own check does not judge hold: on route 19 after the fourth ECO round it printed `finish: passed` with hold at -0.018 ns at the fast corner. Sign-off's `slack` judges hold.
 
-The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19 through its third ECO round (commit 93d0c29), and sign-off's `rebuilt` check holds them equal to the rebuilt ones; the fourth and fifth rounds change the layout, so the views must be rebuilt and committed again (`make views views-update`) once their flow is signed off.
+The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
 
 Other open items and known weaknesses:
 

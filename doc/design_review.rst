@@ -277,3 +277,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The ECO rounds hold the clock trunk wires as FIXED (P22), and the detailed router spaces the nets it routes from a FIXED wire as if it had the layer's default width, not its non-default rule's (``clock_trunk``, 0.40 um on Metal2 to Metal5). On route 19 the second and third rounds routed two nets 0.12 um from ``clock_trunk_4_net``'s wide Metal3 run and as close to its Metal5 via, the router counted no violation, and sign-off's ``routing`` and ``drc`` failed on five misses (M3.b, M3.e, M5.b).
      - A fourth ECO round (flow/eco4.tcl) makes the trunk wires ROUTED again and runs the detailed router on the routing as it stands, which reads them with their rule and repairs what it finds, followed by the antenna rounds and the open net step; the stage stops if the router leaves a violation.
      - route 19 (runs/closure_9.rst): the router found 46 misses of the rule's spacing and repaired them; it left five trunk nets open, which the open net step routed again
+   * - P34
+     - moderate
+     - The finish stage judged placement, supply, routing, antennas, the GDS and the picture, but not timing. On route 19 it printed ``finish: passed`` on the fourth ECO round's database with hold at -0.018 ns at the fast corner (``u_channel_est/_30122_/D``), so only sign-off's ``slack`` would have found the miss.
+     - The finish stage (flow/finish.tcl) times setup and hold at the slow and the fast corner in ``func`` and in ``shift`` on its own extraction, and fails on any negative worst slack. ``make finish-case`` runs it on the fourth round's database of route 19, and the stage must fail there with a timing line.
+     - route 19 (runs/closure_10.rst): the stage failed on the fourth round's database in both modes (hold -0.018 ns at the fast corner) and passed on the fifth's

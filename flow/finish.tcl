@@ -97,10 +97,19 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
   -fields {slew cap fanout input_pins} -digits 3 > $reports/final_setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 3 > $reports/final_hold_fast.rpt
-foreach {corner side} {slow max slow min fast max fast min} {
-  lassign [timing_worst $side $corner] slack from to
-  puts [format "finish: worst %s at the %s corner %.3f ns, %s -> %s" [dict get {max setup min hold} $side] $corner $slack $from $to]
+# Setup and hold are judged at both corners in each mode: a negative worst
+# slack fails the stage, as it would fail sign-off's slack check.
+proc judge_timing {mode} {
+  foreach {corner side} {slow max slow min fast max fast min} {
+    lassign [timing_worst $side $corner] slack from to
+    set kind [dict get {max setup min hold} $side]
+    puts [format "finish: %s worst %s at the %s corner %.3f ns, %s -> %s" $mode $kind $corner $slack $from $to]
+    if {$slack < 0} {
+      fail timing [format "%s %s at the %s corner misses by %.3f ns at %s" $mode $kind $corner [expr {-$slack}] $to]
+    }
+  }
 }
+judge_timing func
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -116,6 +125,7 @@ puts $handle [format "hold_tns_fast_ns %.3f" [total_negative_slack -corner fast 
 
 # Shift is read last, over func, since nothing follows it in this session.
 timing_constraints $::env(SHIFT_SDC)
+judge_timing shift
 puts $handle [format "shift_setup_wns_slow_ns %.3f" [worst_slack -corner slow -max]]
 puts $handle [format "shift_hold_wns_fast_ns %.3f" [worst_slack -corner fast -min]]
 puts $handle [format "shift_hold_tns_fast_ns %.3f" [total_negative_slack -corner fast -min]]

@@ -152,6 +152,26 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.digest
 layout: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/layout.png runs/layout.png
 
+# FINISH CASE
+# The finish stage judges setup and hold at both corners in each mode. Its
+# bad input is the fourth ECO round's database of route 19, which misses hold
+# at the fast corner by 18 ps: the stage must fail on it with a timing line.
+# The case holds for that route only, since another route's fourth round
+# may meet hold.
+.PHONY: finish-case
+FINISH_CASE := $(FLOW_BUILD)/cases/finish
+
+finish-case: $(FLOW_BUILD)/eco4.odb
+	@rm -rf $(FINISH_CASE) && mkdir -p $(FINISH_CASE)
+	@ln -s $(abspath $<) $(FINISH_CASE)/eco5.odb
+	@if FLOW_BUILD=$(FINISH_CASE) FLOW_THREADS=4 $(OPENROAD) flow/finish.tcl > $(FINISH_CASE)/final.log 2>&1; then \
+	  echo "FAIL finish case: the stage passed"; exit 1; \
+	elif ! grep -q '^FAIL timing: func hold at the fast corner' $(FINISH_CASE)/final.log; then \
+	  echo "FAIL finish case: no hold miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
+	else \
+	  echo "ok   finish case: $$(grep -m1 '^FAIL timing' $(FINISH_CASE)/final.log)"; \
+	fi
+
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \
   $(FLOW_BUILD)/groute.odb: FLOW_THREADS = $(PLACE_THREADS)
 $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/grt.odb: FLOW_THREADS = $(CTS_THREADS)

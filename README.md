@@ -48,7 +48,6 @@ Still open, with their causes:
 - Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 19 they did not (`routing` and `drc` pass, runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
 - Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
 - Setup is met by 7 ps and hold by 23 ps on route 19 (17 ps and 51 ps on route 18).
-- The finish stage's own check does not judge hold: on route 19 after the fourth ECO round it printed `finish: passed` with hold at -0.018 ns at the fast corner. Sign-off's `slack` judges hold.
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
 
@@ -70,8 +69,8 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |
-| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), and the final database, netlist, GDS and picture |
+| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make flow-eco5`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), the fifth (hold on the extraction of the fourth, with the trunk wires held), and the final database, netlist, GDS and picture; the finish stage fails on a negative worst setup or hold slack at either corner in `func` or `shift` |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match and the abutted pair |
-| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases` | each own check on its bad inputs, which must fail |
+| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on route 19's fourth ECO round (hold -0.018 ns at the fast corner) |
 | `make signoff` | rebuilds the layout and the views, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

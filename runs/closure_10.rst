@@ -8,7 +8,7 @@ The finish stage judges timing
 
 On route 19 the finish stage printed ``finish: passed`` on the fourth ECO round's database although hold at the fast corner was missed by 18 ps (runs/closure_9.rst). Its own checks covered placement, supply, routing, antennas, the GDS and the picture, and it only printed the worst slacks. It now times setup and hold at the slow and the fast corner in ``func`` and then in ``shift`` on its own extraction, and fails on any negative worst slack.
 
-The bad input is the fourth ECO round's database of route 19, run through the changed stage in a folder of its own (``make finish-case`` does the same from the build folder). The stage failed in both modes::
+The bad input is the fourth ECO round's database of route 19, run through the changed stage in a folder of its own, and again by ``make finish-case`` after the release run (``ok   finish case: FAIL timing: func hold at the fast corner misses by 0.018 ns at u_channel_est/_30122_/D``). The stage failed in both modes::
 
     finish: func worst setup at the slow corner 0.007 ns, u_lane_array/g_lane[0].u_correlator/_5440_/Q -> u_lane_array/g_lane[0].u_lane/_15270_/D
     finish: func worst hold at the slow corner 0.139 ns, u_lane_array/g_lane[3].u_lane/_15716_/Q -> u_lane_array/g_lane[3].u_lane/u_weights/u_macro/B_DIN[16]
@@ -23,3 +23,45 @@ The bad input is the fourth ECO round's database of route 19, run through the ch
     finish: 2 failed
 
 The change alters the finish stage's script, so ``make`` runs the stage again on the fifth ECO round's database; the stages before it are unchanged.
+
+On the fifth ECO round's database the changed stage passed in both modes (build/flow/final.log of the release run below)::
+
+    finish: func worst setup at the slow corner 0.007 ns, u_lane_array/g_lane[0].u_correlator/_5440_/Q -> u_lane_array/g_lane[0].u_lane/_15270_/D
+    finish: func worst hold at the slow corner 0.139 ns, u_lane_array/g_lane[3].u_lane/_15716_/Q -> u_lane_array/g_lane[3].u_lane/u_weights/u_macro/B_DIN[16]
+    finish: func worst setup at the fast corner 2.133 ns, soft_ready -> u_combiner/_20821_/D
+    finish: func worst hold at the fast corner 0.023 ns, u_lane_array/_1247_/Q -> u_channel_est/_30127_/D
+    finish: shift worst setup at the slow corner 21.182 ns, rst_n -> u_combiner/_20168_/RESET_B
+    finish: shift worst hold at the slow corner 0.139 ns, u_lane_array/g_lane[3].u_lane/_15716_/Q -> u_lane_array/g_lane[3].u_lane/u_weights/u_macro/B_DIN[16]
+    finish: shift worst setup at the fast corner 26.451 ns, rst_n -> u_combiner/_20492_/RESET_B
+    finish: shift worst hold at the fast corner 0.023 ns, u_lane_array/_1247_/Q -> u_channel_est/_30127_/D
+    finish: passed
+
+Release 1.0
+-----------
+
+Commit cff8d71 was cloned afresh and its build folder linked to the one that holds route 19. ``make signoff SIGNOFF_ARGS=--record JOBS=10`` ran the finish stage (8 minutes), whose script had changed, and no earlier stage; the views it built again, and the layout picture, were equal byte for byte to the committed ones, and runs/signoff.csv was left unchanged. It gave SIGNOFF PASS (30 checks) with every own check passing. ``signoff run signoff/moab_mud.toml --release`` at the same commit gave SIGNOFF PASS (31 checks). The verdicts and the own checks' figures are in runs/signoff.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 19, commit 94dd6c1
+     - release 1.0, commit cff8d71
+   * - setup at the slow corner (ns)
+     - +0.00724
+     - +0.00724
+   * - hold at the fast corner (ns)
+     - +0.022613
+     - +0.022613
+   * - clock insertion and skew, slow (ns)
+     - 2.641, 0.440
+     - 2.641, 0.440
+   * - clock insertion and skew, fast (ns)
+     - 1.324, 0.325
+     - 1.324, 0.325
+   * - Liberty views, largest difference
+     - 1.85%, 1.89%, 2.06%
+     - 1.85%, 1.89%, 2.06%
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; with ``--release``, 31

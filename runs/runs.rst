@@ -564,3 +564,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,752,900
      - signoff.rst, closure_9.rst
+   * - release 1.0 (route 19)
+     - finish stage again with its timing judgement (cff8d71); ``make signoff`` in a clean checkout: SIGNOFF PASS (30 checks), own checks pass; ``signoff run --release``: SIGNOFF PASS (31 checks)
+     - +0.007
+     - 0
+     - +0.023 fast
+     - 0
+     - 0 (drc passes)
+     - 1,752,900
+     - signoff.rst, closure_10.rst

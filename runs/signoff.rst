@@ -1,6 +1,29 @@
 Sign-off runs
 =============
 
+Release 1.0
+-----------
+
+Release 1.0 is commit cff8d71: route 19's layout and views, with the finish stage that judges timing (runs/closure_10.rst). Two runs were made at that commit, in a clean clone of it whose build folder was linked to the one in which ``make`` had built route 19.
+
+``make signoff SIGNOFF_ARGS=--record JOBS=10`` ran the finish stage again (its script had changed; setup +0.007 ns, hold +0.023 ns, ``finish: passed``), took every earlier stage by its content stamp, built the views again (equal byte for byte to those in views/, and so was the layout picture), ran every check of ``signoff`` and then the own checks. runs/signoff.csv came out unchanged. The verdict::
+
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+``drc`` took 2,658 s, ``lvs`` 1,048 s, ``ir`` 826 s and ``routing`` 674 s from the start of the run. The figures are route 19's of the run before (setup 0.00724 ns, hold 0.022613 ns, cell area 1.7529e+06 um2, power 132.45 mW, 55,841 timed endpoints). The own checks in the same command all passed (exit status 0):
+
+- Liberty views against the routed macro: largest 1.85%, 1.89% and 2.06% at slow, typical and fast; pins 37 of 37 pairs; abutted pair setup 3.914 / 5.075 / 5.707 ns and hold 1.472 / 0.881 / 0.555 ns at slow / typical / fast. The three bad-input cases fail as they must (hold -0.445 ns with the clock offset, the moved pin, 10.0% on the scaled arc).
+- Clock report: slow corner insertion 2.641 ns, skew 0.440 ns, sample port spread 0.013 ns; fast corner 1.324 ns, 0.325 ns, 0.008 ns.
+- Scan shift through all five chains with two seeds; four-state simulation (10 soft words and 5 reads); floorplan check; band check on the final database (0.13% of a unit's cell area outside its band at most, lane 1).
+
+Alongside it, once the views were built, ``signoff run signoff/moab_mud.toml --release -j 5 --out build/signoff/release`` judged the same build folder with the release bars. The verdict::
+
+    SIGNOFF PASS moab_mud: 31 passed; not applicable: frozen, levels, faults
+
+``record`` passed with the release: every figure is in runs/signoff.csv and each equals its recorded value within the tool's tolerance. ``ir``: VDD 0.10275% (1.23 mV), VSS 0.0915% (1.1 mV), static with ideal supplies on the TopMetal1 pins. ``drc`` took 1,389 s in this run.
+
+The stages before the finish stage were not built again from an empty folder for the release; the route and first ECO stages were rebuilt byte for byte in a checkout of their own (runs/closure_9.rst), the second to fifth ECO rounds were not.
+
 Route 19
 --------
 
@@ -23,7 +46,7 @@ The project's own checks in the same command, all passed (the command's exit sta
 - Clock report: slow corner insertion 2.641 ns, skew 0.440 ns, sample port spread 0.013 ns (2.546 to 2.559 ns); fast corner 1.324 ns, 0.325 ns, 0.008 ns (1.187 to 1.195 ns).
 - Scan shift through all five chains with two seeds; four-state simulation; floorplan check; band check on the final database (0.13% of a unit's cell area outside its band at most).
 
-The earlier run on route 19 through its third ECO round (commit 93d0c29) gave SIGNOFF FAIL on ``routing`` and ``drc`` (runs/closure_9.rst). ``signoff run --release`` has not been run on route 19.
+The earlier run on route 19 through its third ECO round (commit 93d0c29) gave SIGNOFF FAIL on ``routing`` and ``drc`` (runs/closure_9.rst). ``signoff run --release`` was run on route 19 at release 1.0 (above).
 
 Route 18
 --------

@@ -10,11 +10,11 @@ The design is specified in doc/specification.rst and doc/interface.rst, the veri
 
 ## Targets and results
 
-The figures below are route 19's (runs/closure_9.rst, runs/signoff.rst), built by the flow of commit 94dd6c1 and recorded with its views in the commit after it: route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed) and renewed runs/signoff.csv, and every own check in the same command passed. Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before it that `signoff` passed.
+The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/signoff.rst, runs/closure_9.rst, runs/closure_10.rst): route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. In a clean checkout of cff8d71, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed), every own check in the same command passed, and runs/signoff.csv came out unchanged; `signoff run signoff/moab_mud.toml --release` at the same commit gave SIGNOFF PASS (31 checks). Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before route 19 that `signoff` passed.
 
 | target | limit | measured on route 19 | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.007 ns; recovery met | runs/signoff.rst, 94dd6c1 |
+| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.007 ns; recovery met | runs/signoff.rst, cff8d71 |
 | hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.023 ns at the fast corner | as above |
 | flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.007 ns equals sign-off's (+0.00724 ns) | runs/closure_9.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
@@ -39,7 +39,7 @@ The figures below are route 19's (runs/closure_9.rst, runs/signoff.rst), built b
 
 ## Status
 
-Route 19 is signed off: `make signoff SIGNOFF_ARGS=--record JOBS=10` on it gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty (runs/signoff.rst). It was run in the checkout of commit 94dd6c1 with a build folder whose stages `make` had built from those scripts (the route and first ECO stages were shown to rebuild byte for byte from the committed scripts, runs/closure_9.rst), not from a clean checkout. No release has been made: `signoff run signoff/moab_mud.toml --release` has not been run, and the README names no release commit yet.
+Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. Those stages were built by `make` from scripts equal in content to the release's; the route and first ECO stages were shown to rebuild byte for byte in a checkout of their own (runs/closure_9.rst), and the second to fifth ECO rounds were not built a second time. A build from an empty folder was not run for the release: by the stage times of the build folder it would take about 8 hours at the thread counts of flow/flow.mk, most of it in detailed routing and the ECO rounds.
 
 Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.777 ns at the slow corner): the route stage repairs antennas before any hold, and the first three ECO rounds hold the clock trunk wires. The first sign-off run of route 19, through its third ECO round (commit 93d0c29), failed `routing` and `drc` on five spacing misses at a held trunk wire (design review P33); the fourth ECO round repairs the routing with the trunk wires read by their rule, and the fifth repairs the hold that this cost.
 

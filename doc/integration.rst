@@ -6,12 +6,19 @@ These notes are for the chip team that places ``moab_mud``. The block is one har
 Placement and abutment
 ----------------------
 
-- The outline is a 4:1 strip, 1014.24 x 4055.94 um, fixed at RTL freeze (runs/ RTL freeze). The LEF abstract, when it is built, gives the same size.
+- The outline is a 4:1 strip, 1014.24 x 4055.94 um, fixed at RTL freeze (runs/rtl_freeze.rst). The LEF abstract (views/moab_mud.lef) gives the same size. The core, where the standard-cell rows and the SRAMs stand, is 994.08 x 4033.26 um, so about 10 um along each edge of the die holds only pins, supply straps and wires.
 - Every ``smp_in`` pin on the west edge has its ``smp_out`` counterpart on the east edge at the same height and on the same layer (Metal3), so two instances abut pin to pin with no routing between them.
 - The sample bus is registered once inside each instance, by the west pins, and leaves on the east edge from the same flops. In an abutted pair the launching and capturing flops are therefore the same flop of each copy, with the same clock arrival relative to its own pin.
 - The soft port is on the south edge. The register port, both clocks, both resets and the scan pins are on the north edge.
 - The floorplan places the pins from constraints/pins.csv, one line a pin with its edge: west and east sample pins from south to north, in pairs, and north and south pins from west to east, spread evenly along the edge.
 - Signals inside the block use Metal1 to Metal5. The supply pins are on TopMetal1 straps. TopMetal2 is free for the chip's own grid and routing over the block.
+
+Keep-outs
+~~~~~~~~~
+
+- Metal1 to TopMetal1 are the block's own over the whole die: the chip routes nothing on them over the block, and its obstructions in the LEF say so. TopMetal2 is the chip's.
+- Two instances abut with no gap and no halo. Their sample pins meet on Metal3 at the shared edge, and nothing else of the block stands in the outer 10 um but its supply straps, which end 10.7 um inside the north and south edges, and its north and south pins.
+- The abutment is judged for timing and for pin geometry (below), and ``scripts/check_seam.py`` checks the seam itself: it puts the block's shapes near its east edge against those near its west edge, one block width further east, and runs each layer's minimum spacing rule from the kit's rule table, from NWell to TopMetal1, on the pair. On route 19 nothing across the seam breaks a rule (14 layers, runs/closure_10.rst), and its bad input, the second instance 0.3 um north, fails on Metal3. Wide-metal spacing, density and the rules between layers were not checked across the seam, and no full DRC run was made on two abutted instances; the block's DRC is clean on its own (runs/signoff.rst).
 
 Clocks and resets
 -----------------
@@ -78,7 +85,16 @@ A finger or code change in operation needs no quiet period, except that a code w
 Power
 -----
 
-The grid is fed from the TopMetal1 straps, which carry ``VDD`` and ``VSS`` as the block's supply pins. The static IR drop target is 3% per rail inside the block. It is not yet measured, and the share that the chip's own grid adds comes on top.
+The block's supply pins are its TopMetal1 straps: 39 vertical straps, 3.2 um wide, from y = 10.7 um to 4045.2 um, at a pitch of 50.4 um for each net, ``VSS`` at x = 20.48 um and ``VDD`` at x = 45.68 um first and alternating every 25.2 um (19 ``VDD`` and 20 ``VSS`` straps, as in views/moab_mud.lef). Below them the block's own grid reaches down to the standard-cell rails and, through Metal5 stripes, to the SRAMs' Metal4 supply pins. The chip feeds the block from its TopMetal2 grid: horizontal TopMetal2 straps of each net across the block, joined by TopVia2 to every TopMetal1 strap of the same net that they cross. The block does not care at which height the TopMetal2 straps run.
+
+The static IR drop inside the block, from sign-off's ``ir`` with ideal supplies on all TopMetal1 straps, is 0.103% (1.23 mV) on ``VDD`` and 0.092% (1.10 mV) on ``VSS`` against 3% per rail (release 1.0, runs/signoff.rst). The drop of the chip's own grid down to the TopMetal1 straps comes on top and was not analyzed. The block's power at the typical corner is 132.45 mW by sign-off's ``power`` (an estimate, see below).
+
+Metal density and fill
+----------------------
+
+The block carries filler cells in every free site of its rows, but no metal or active fill. Fill is left to the chip: density is judged over windows that span the block's edges and the abutted neighbours, and TopMetal2 over the block is the chip's, so only the chip's fill step sees the windows whole. Sign-off's ``drc`` does not check density (its note), and the density of the unfilled block was not measured.
+
+The fill's capacitance is not in the block's parasitics, and the block meets setup by 7 ps at the slow corner. The chip should keep its fill off the block's signal layers or time the block again with its fill extracted.
 
 Hand-off views
 --------------
@@ -106,13 +122,19 @@ The hand-off is GDS, a LEF abstract, Liberty timing views at the slow, typical a
    * - constraints
      - ``func.sdc``, ``shift.sdc``
      - copies of the mode constraints
+   * - layout
+     - build/flow/final.gds
+     - the finish stage, streamed by KLayout from the final DEF with the kit's cell and SRAM layouts
+   * - pin order
+     - constraints/pins.csv
+     - committed; the floorplan stage places the pins from it
 
 The parasitics are extracted once from the final database with the kit's rules and the technology LEF's via resistance, and the capacitance is scaled by 1.12 at the slow and 0.88 at the fast corner. On route 3 this setup gave the same worst paths and slacks as the sign-off run at all three corners (runs/timing_agreement.rst), and on routes 9 and 12 the finish stage's worst setup and hold paths equal sign-off's.
 
 LEF abstract
 ~~~~~~~~~~~~
 
-The abstract has the die size, every signal pin on its edge (Metal2 on the north and south edges, Metal3 for the sample bus), and ``VDD`` and ``VSS`` as the TopMetal1 straps. The obstructions on Metal1 to Metal5 and TopMetal1 are the tool's default outline of each layer's shapes, which keeps the file at 0.6 MB (the shapes themselves gave 202 MB). On the route 3 layout the outline covers about 67% of the die on Metal5 and 87% to 95% on the other layers. On TopMetal1 it spans the whole strap field, so the chip should take TopMetal1 over the block as used. TopMetal2 is left free.
+The abstract has the die size, every signal pin on its edge (Metal2 on the north and south edges, Metal3 for the sample bus), and ``VDD`` and ``VSS`` as the TopMetal1 straps. The obstructions on Metal1 to Metal5 and TopMetal1 are the tool's default outline of each layer's shapes, which keeps the file at 0.6 MB (the shapes themselves gave 202 MB). On route 19 the obstructions cover about 69% of the die on Metal5, 88% on Metal4 and 92% to 94% on the other layers (the rectangles of views/moab_mud.lef summed, overlaps counted twice). On TopMetal1 it spans the whole strap field, so the chip should take TopMetal1 over the block as used. TopMetal2 is left free.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -148,7 +170,7 @@ When the views are used at the chip:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` runs three checks, and ``make views-cases`` gives each of them a bad input that it must fail.
+``make views-check`` runs four checks, and ``make views-cases`` gives each of them a bad input that it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +187,9 @@ Checks of the views
    * - ``scripts/abutment.tcl``
      - two instances from the views, ``a`` driving ``b`` across the sample bus
      - negative setup or hold slack at any corner
+   * - ``scripts/check_seam.py``
+     - the GDS's shapes near the east edge against those near the west edge, moved east by the LEF's width (a band of 3 um, or three times the rule where that is wider)
+     - a layer's minimum spacing broken across the seam
 
 The floors are for short arcs. A 5 ps floor is a tenth of the 50 ps hold uncertainty. The view prints capacitance to 0.1 fF, and 0.5 fF moves an ``sg13g2_buf_2`` at the slow corner by about 1.2 ps.
 
@@ -178,7 +203,7 @@ If the clock of ``b`` arrives later than that of ``a`` by some offset, hold slac
 Results
 ~~~~~~~
 
-The figures below are from ``make views-check`` in ``make signoff`` on route 19, the layout of closure pass 9 (runs/closure_9.rst), on which ``signoff`` passes.
+The figures below are from ``make views-check`` in ``make signoff`` on route 19 at release 1.0 (commit cff8d71, runs/signoff.rst), equal to those of the run before it on the same layout (runs/closure_9.rst).
 
 .. list-table:: Abutted pair
    :header-rows: 1
@@ -227,3 +252,16 @@ The clock of ``b`` may thus arrive from 3.91 ns before to 0.55 ns after that of 
      - 2.06% (the same)
 
 Every figure agrees within the limit. On route 9, whose outputs left flops over long wires, the clock-to-output arcs of ``reg_rdata`` and ``reg_ack`` lay 30 to 90 ps (up to 9.5%) above the routed macro's; route 12 has a buffer at every port, and those misses are gone (runs/closure_3.rst). The sample pins of the LEF pass ``check_pins.py`` (37 pairs).
+
+Estimates
+---------
+
+These figures rest on a model or a setting rather than on a measurement of the layout as the chip will see it:
+
+- Power (132.45 mW): sign-off's ``power`` reads activity from a simulation without cell delays, so glitch power is left out.
+- IR drop: static, with ideal supplies on the TopMetal1 straps; the chip's grid and any dynamic drop are not in it.
+- Parasitics: the kit's extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. Fill is not in them.
+- The fast SRAM view is characterized at -55 C, the standard cells at -40 C.
+- The cell count of the specification (about 31,000) is an estimate; the design has 115,527 cells at synthesis (runs/trial_synthesis.rst).
+
+The Liberty views themselves are not estimates: both SRAMs have characterized views at every corner, and each view agrees with the routed macro within 2.06%.

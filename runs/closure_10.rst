@@ -65,3 +65,17 @@ Commit cff8d71 was cloned afresh and its build folder linked to the one that hol
    * - sign-off verdict
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks; with ``--release``, 31
+
+Seam of two abutted instances
+-----------------------------
+
+After the release, ``scripts/check_seam.py`` was added to ``make views-check``: it puts route 19's shapes near the east edge of the GDS against those near its west edge, moved east by the LEF's width of 1014.24 um, and runs each layer's minimum spacing rule from the kit's rule table on the pair, less what each side shows alone. ``make views-check views-cases`` on the release's build folder (the other three checks gave the figures of runs/signoff.rst again)::
+
+    Metal2     Mn_b   0.21 um  a    0 shapes  b    2 shapes  across the seam 0
+    Metal3     Mn_b   0.21 um  a   37 shapes  b   48 shapes  across the seam 0
+    Metal4     Mn_b   0.21 um  a    0 shapes  b    8 shapes  across the seam 0
+    Metal5     Mn_b   0.21 um  a    0 shapes  b    9 shapes  across the seam 0
+    check_seam: passed, 14 layers, instances 1014.24 um apart
+    ok   tests/cases/views/seam_offset.txt: FAIL Metal3: spacing under 0.21 um across the seam at x 1014.054 to 1014.426 um, y 3308.019 to 3308.121 um
+
+Near the east edge only the 37 ``smp_out`` pins stand, on Metal3; near the west edge the 37 ``smp_in`` pins and other wires and vias on Metal2 to Metal5 come within 3 um of the edge (Via2 to Via4 have 4, 6 and 10 shapes there). NWell, Activ, GatPoly, Metal1, Via1, TopVia1 and TopMetal1 have no shape within their band on either edge. Only minimum spacing is checked: wide-metal spacing, density and rules between layers are not.

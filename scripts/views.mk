@@ -61,6 +61,10 @@ views-update:
 VIEWS_CHECK := $(VIEWS_BUILD)/check
 VIEWS_LEF ?= $(VIEWS_BUILD)/$(DESIGN_TOP).lef
 VIEWS_LIB_DIR ?= $(VIEWS_BUILD)
+VIEWS_GDS ?= $(patsubst %.odb,%.gds,$(VIEWS_ODB))
+# The seam check needs Python with the klayout module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+seam_check = $(KLAYOUT_PYTHON) scripts/check_seam.py --gds $(VIEWS_GDS) --lef $(VIEWS_LEF) $(1)
 
 # Arguments: corner, Liberty, work folder and, for the abutment, a case.
 liberty_check = CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_WORK=$(3) CHECK_SDC=$(VIEWS_SDC) \
@@ -88,6 +92,10 @@ views-check: views-parasitics $(VIEWS_SDC)
 	  status=$$?; grep "^FAIL\|^abutment:" $$log; \
 	  test $$status -eq 0 && tail -1 $$log | grep -q "^abutment: passed" || failed=1; \
 	done; \
+	log=$(VIEWS_CHECK)/seam.log; \
+	$(call seam_check,) > $$log 2>&1; \
+	status=$$?; grep "^FAIL\|^check_seam:" $$log; \
+	test $$status -eq 0 && tail -1 $$log | grep -q "^check_seam: passed" || failed=1; \
 	exit $$failed
 
 # BAD INPUTS
@@ -111,6 +119,7 @@ views-cases: views-parasitics $(VIEWS_SDC)
 	      && run="$(call liberty_check,$$corner,$$work/bad.lib,$$work)";; \
 	    abutment_*) corner=$$(sed -n 's/^# corner: //p' $$case); \
 	      run="$(call abutment_check,$$corner,$(VIEWS_LIB_DIR)/$(DESIGN_TOP)_$$corner.lib,$$work,$$case)";; \
+	    seam_*) run="$(call seam_check,$$(sed -n 's/^# args: //p' $$case))";; \
 	    *) echo "FAIL $$case: no check for this kind of case"; exit 1;; \
 	  esac; \
 	  test -n "$$run" || { echo "FAIL $$case: the bad view could not be made"; cat $$work/make.log; exit 1; }; \

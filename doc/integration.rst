@@ -18,7 +18,7 @@ Keep-outs
 
 - Metal1 to TopMetal1 are the block's own over the whole die: the chip routes nothing on them over the block, and its obstructions in the LEF say so. TopMetal2 is the chip's.
 - Two instances abut with no gap and no halo. Their sample pins meet on Metal3 at the shared edge, and nothing else of the block stands in the outer 10 um but its supply straps, which end 10.7 um inside the north and south edges, and its north and south pins.
-- The abutment is judged for timing and for pin geometry (below), and ``scripts/check_seam.py`` checks the seam itself: it puts the block's shapes near its east edge against those near its west edge, one block width further east, and runs each layer's minimum spacing rule from the kit's rule table, from NWell to TopMetal1, on the pair. On route 19 nothing across the seam breaks a rule (14 layers, runs/closure_10.rst), and its bad input, the second instance 0.3 um north, fails on Metal3. Wide-metal spacing, density and the rules between layers were not checked across the seam, and no full DRC run was made on two abutted instances; the block's DRC is clean on its own (runs/signoff.rst).
+- The abutment is judged for timing and for pin geometry (below), and ``scripts/check_seam.py`` checks the seam itself: it puts the block's shapes near its east edge against those near its west edge, one block width further east, and runs each layer's minimum spacing rule from the kit's rule table, from NWell to TopMetal1, on the pair. On route 19 nothing across the seam breaks a rule (14 layers, runs/closure_10.rst), and its bad input, the second instance 0.3 um north, fails on Metal3. ``scripts/seam_drc.py`` then runs the kit's whole DRC deck (density left out, since fill is the chip's) on a 15 um strip from each side of the seam, alone and together, and fails on any marker that only the pair has: on route 19 there is none, and the same bad input gives 37 markers of M3.b (runs/closure_10.rst). Density across the seam and a DRC run of two whole abutted instances were not checked; the block's DRC is clean on its own (runs/signoff.rst).
 
 Clocks and resets
 -----------------
@@ -170,7 +170,7 @@ When the views are used at the chip:
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make views-check`` runs four checks, and ``make views-cases`` gives each of them a bad input that it must fail.
+``make views-check`` runs five checks, and ``make views-cases`` gives each of them a bad input that it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,9 @@ Checks of the views
    * - ``scripts/check_seam.py``
      - the GDS's shapes near the east edge against those near the west edge, moved east by the LEF's width (a band of 3 um, or three times the rule where that is wider)
      - a layer's minimum spacing broken across the seam
+   * - ``scripts/seam_drc.py``
+     - the kit's DRC deck without density on a 15 um strip from the east edge, one from the west edge moved east by the LEF's width, and the two together
+     - a marker, by rule and position, that the pair has and neither strip alone
 
 The floors are for short arcs. A 5 ps floor is a tenth of the 50 ps hold uncertainty. The view prints capacitance to 0.1 fF, and 0.5 fF moves an ``sg13g2_buf_2`` at the slow corner by about 1.2 ps.
 

@@ -79,3 +79,14 @@ After the release, ``scripts/check_seam.py`` was added to ``make views-check``: 
     ok   tests/cases/views/seam_offset.txt: FAIL Metal3: spacing under 0.21 um across the seam at x 1014.054 to 1014.426 um, y 3308.019 to 3308.121 um
 
 Near the east edge only the 37 ``smp_out`` pins stand, on Metal3; near the west edge the 37 ``smp_in`` pins and other wires and vias on Metal2 to Metal5 come within 3 um of the edge (Via2 to Via4 have 4, 6 and 10 shapes there). NWell, Activ, GatPoly, Metal1, Via1, TopVia1 and TopMetal1 have no shape within their band on either edge. Only minimum spacing is checked: wide-metal spacing, density and rules between layers are not.
+
+``scripts/seam_drc.py`` was added to ``make views-check`` next: it runs the kit's DRC deck (``run_drc.py --no_density``) on three flattened strips of route 19's GDS, the 15 um at the east edge (a), the 15 um at the west edge moved east by the LEF's width (b), and both together, and fails on any marker, by rule and position, that the pair has and neither strip alone. The clipped cells and wires at the strips' inner edges give thousands of markers, the same in each strip alone as in the pair. ``make views-check views-cases``::
+
+    seam_drc: a     21705 shapes,  3171 markers
+    seam_drc: b     26498 shapes,  3718 markers
+    seam_drc: pair  48128 shapes,  6889 markers
+    seam_drc: 0 markers of a or b alone are not in the pair (shapes merged at the seam)
+    seam_drc: passed, no marker only in the pair (band 15 um, instances 1014.24 um apart)
+    ok   tests/cases/views/seamdrc_offset.txt: FAIL M3.b: edge-pair: (1014.055,3308.02;1014.24,3308.02)|(1014.425,3308.12;1014.24,3308.12)
+
+With the second instance 0.3 um north the pair alone has 37 markers, all of M3.b, one at each sample pin. Density across the seam and a DRC run of two whole instances were not checked.

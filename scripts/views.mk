@@ -65,6 +65,9 @@ VIEWS_GDS ?= $(patsubst %.odb,%.gds,$(VIEWS_ODB))
 # The seam check needs Python with the klayout module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 seam_check = $(KLAYOUT_PYTHON) scripts/check_seam.py --gds $(VIEWS_GDS) --lef $(VIEWS_LEF) $(1)
+# Arguments: work folder and further arguments.
+SEAM_DRC_MP ?= 3
+seam_drc = $(KLAYOUT_PYTHON) scripts/seam_drc.py --gds $(VIEWS_GDS) --lef $(VIEWS_LEF) --work $(1) --mp $(SEAM_DRC_MP) $(2)
 
 # Arguments: corner, Liberty, work folder and, for the abutment, a case.
 liberty_check = CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_WORK=$(3) CHECK_SDC=$(VIEWS_SDC) \
@@ -96,6 +99,10 @@ views-check: views-parasitics $(VIEWS_SDC)
 	$(call seam_check,) > $$log 2>&1; \
 	status=$$?; grep "^FAIL\|^check_seam:" $$log; \
 	test $$status -eq 0 && tail -1 $$log | grep -q "^check_seam: passed" || failed=1; \
+	log=$(VIEWS_CHECK)/seam_drc.log; \
+	$(call seam_drc,$(VIEWS_CHECK)/seam_drc,) > $$log 2>&1; \
+	status=$$?; grep "^FAIL\|^seam_drc:" $$log | head -25; \
+	test $$status -eq 0 && tail -1 $$log | grep -q "^seam_drc: passed" || failed=1; \
 	exit $$failed
 
 # BAD INPUTS
@@ -120,6 +127,7 @@ views-cases: views-parasitics $(VIEWS_SDC)
 	    abutment_*) corner=$$(sed -n 's/^# corner: //p' $$case); \
 	      run="$(call abutment_check,$$corner,$(VIEWS_LIB_DIR)/$(DESIGN_TOP)_$$corner.lib,$$work,$$case)";; \
 	    seam_*) run="$(call seam_check,$$(sed -n 's/^# args: //p' $$case))";; \
+	    seamdrc_*) run="$(call seam_drc,$$work,$$(sed -n 's/^# args: //p' $$case))";; \
 	    *) echo "FAIL $$case: no check for this kind of case"; exit 1;; \
 	  esac; \
 	  test -n "$$run" || { echo "FAIL $$case: the bad view could not be made"; cat $$work/make.log; exit 1; }; \

@@ -36,7 +36,7 @@ The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/sig
 | Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.85%, 1.89% and 2.06% at slow, typical and fast | `make views-check`, runs/signoff.rst |
 | west and east sample pins | every pair at the same height, layer and shape | 37 of 37 pairs | as above |
 | abutted pair from the Liberty views | setup and hold met at every corner | setup 3.914 / 5.075 / 5.707 ns, hold 1.472 / 0.881 / 0.555 ns at slow / typical / fast | as above |
-| seam of two abutted instances | no layer's minimum spacing broken across the seam | none broken on 14 layers, NWell to TopMetal1 (minimum spacing only) | `make views-check`, runs/closure_10.rst, after release 1.0 |
+| seam of two abutted instances | no DRC marker that only the abutment makes | none: each layer's minimum spacing on 14 layers, and the kit's deck without density on 15 um strips of both edges, alone and together | `make views-check`, runs/closure_10.rst, after release 1.0 |
 
 ## Status
 
@@ -72,6 +72,6 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |
 | `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make flow-eco5`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), the fifth (hold on the extraction of the fourth, with the trunk wires held), and the final database, netlist, GDS and picture; the finish stage fails on a negative worst setup or hold slack at either corner in `func` or `shift` |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
-| `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match, the abutted pair and the spacing across the seam of two abutted instances |
+| `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match, the abutted pair, and the spacing and the kit's DRC deck across the seam of two abutted instances |
 | `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on route 19's fourth ECO round (hold -0.018 ns at the fast corner) |
 | `make signoff` | rebuilds the layout and the views, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

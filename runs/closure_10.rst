@@ -90,3 +90,27 @@ Near the east edge only the 37 ``smp_out`` pins stand, on Metal3; near the west 
     ok   tests/cases/views/seamdrc_offset.txt: FAIL M3.b: edge-pair: (1014.055,3308.02;1014.24,3308.02)|(1014.425,3308.12;1014.24,3308.12)
 
 With the second instance 0.3 um north the pair alone has 37 markers, all of M3.b, one at each sample pin. Density across the seam and a DRC run of two whole instances were not checked.
+
+Rebuilding the release's stages
+-------------------------------
+
+The two release runs took every stage before the finish stage from the build folder. To show that the release's committed scripts build the same databases, the stages were built again after the release, each in a checkout of commit cff8d71 of its own, side by side at the flow's thread counts (4 for synthesis to global route, 12 for the routing stages):
+
+- build b7, from an empty folder: ``make flow-grt``, synthesis to global route (16:19 to 17:13; global placement 13 minutes, placement 10, tree 10, global route 19);
+- build b8, with the release folder's stages through the first ECO round copied in, dates kept: ``make flow-eco5`` ran the second to fifth ECO rounds (16:20 to 18:30; 27, 55, 24 and 24 minutes).
+
+Every database came out byte for byte equal to the one that was signed off::
+
+    cmp b7/flow/synth.v       b5/flow/synth.v          (equal)
+    cmp b7/flow/floorplan.odb b5/flow/floorplan.odb    (equal)
+    cmp b7/flow/grid.odb      b5/flow/grid.odb         (equal)
+    cmp b7/flow/gplace.odb    b5/flow/gplace.odb       (equal)
+    cmp b7/flow/place.odb     b5/flow/place.odb        (equal)
+    cmp b7/flow/cts.odb       b5/flow/cts.odb          (equal)
+    cmp b7/flow/grt.odb       b5/flow/grt.odb          (equal)
+    cmp b8/flow/eco2.odb      b5/flow/eco2.odb         (equal)
+    cmp b8/flow/eco3.odb      b5/flow/eco3.odb         (equal)
+    cmp b8/flow/eco4.odb      b5/flow/eco4.odb         (equal)
+    cmp b8/flow/eco5.odb      b5/flow/eco5.odb         (equal)
+
+With the route and first ECO stages rebuilt from global route in closure pass 9 (build b6, equal), and the finish stage run in the release itself, each stage of release 1.0 has been built from the committed scripts and gave the signed-off database. The chain was not run in one piece from an empty folder; by these stage times and build b6's (route 51 minutes, first ECO round 41, at a lower priority) it takes about 5 hours. The equality holds at the flow's fixed thread counts; another count was not tried.

@@ -22,7 +22,7 @@ Alongside it, once the views were built, ``signoff run signoff/moab_mud.toml --r
 
 ``record`` passed with the release: every figure is in runs/signoff.csv and each equals its recorded value within the tool's tolerance. ``ir``: VDD 0.10275% (1.23 mV), VSS 0.0915% (1.1 mV), static with ideal supplies on the TopMetal1 pins. ``drc`` took 1,389 s in this run.
 
-The stages before the finish stage were not built again from an empty folder for the release; the route and first ECO stages were rebuilt byte for byte in a checkout of their own (runs/closure_9.rst), the second to fifth ECO rounds were not.
+The stages before the finish stage were not built again for these two runs. After them, each was built again from the release's scripts in checkouts of their own and came out byte for byte equal: synthesis to global route from an empty folder and the second to fifth ECO rounds (runs/closure_10.rst), the route and first ECO stages (runs/closure_9.rst).
 
 Route 19
 --------

@@ -40,7 +40,7 @@ The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/sig
 
 ## Status
 
-Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. Those stages were built by `make` from scripts equal in content to the release's; the route and first ECO stages were shown to rebuild byte for byte in a checkout of their own (runs/closure_9.rst), and the second to fifth ECO rounds were not built a second time. A build from an empty folder was not run for the release: by the stage times of the build folder it would take about 8 hours at the thread counts of flow/flow.mk, most of it in detailed routing and the ECO rounds.
+Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. After the release, every one of those stages was built again from the release's scripts in checkouts of their own, and each database came out byte for byte equal to the one signed off: synthesis to global route from an empty build folder, the second to fifth ECO rounds from the first round's database (runs/closure_10.rst), and the route and first ECO stages from global route (runs/closure_9.rst). One build from an empty folder through the finish stage was not run in one piece; by the stage times of these rebuilds it takes about 5 hours at the thread counts of flow/flow.mk.
 
 Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.777 ns at the slow corner): the route stage repairs antennas before any hold, and the first three ECO rounds hold the clock trunk wires. The first sign-off run of route 19, through its third ECO round (commit 93d0c29), failed `routing` and `drc` on five spacing misses at a held trunk wire (design review P33); the fourth ECO round repairs the routing with the trunk wires read by their rule, and the fifth repairs the hold that this cost.
 

@@ -22,6 +22,8 @@ Alongside it, once the views were built, ``signoff run signoff/moab_mud.toml --r
 
 ``record`` passed with the release: every figure is in runs/signoff.csv and each equals its recorded value within the tool's tolerance. ``ir``: VDD 0.10275% (1.23 mV), VSS 0.0915% (1.1 mV), static with ideal supplies on the TopMetal1 pins. ``drc`` took 1,389 s in this run.
 
+A third run, at commit 800dbf3 (the release with the seam checks and documents added) on the same build folder, was started by mistake by ``make -n signoff``: the recipe calls ``$(MAKE)``, so make runs it even with ``-n``, and ``signoff run signoff/moab_mud.toml -j 8`` ran in full while the own checks were only printed. It gave SIGNOFF PASS with setup 0.00724 ns and hold 0.022613 ns (build/signoff/moab_mud/report.json), without ``--record``.
+
 The stages before the finish stage were not built again for these two runs. After them, each was built again from the release's scripts in checkouts of their own and came out byte for byte equal: synthesis to global route from an empty folder and the second to fifth ECO rounds (runs/closure_10.rst), the route and first ECO stages (runs/closure_9.rst).
 
 Route 19

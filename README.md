@@ -54,6 +54,7 @@ The hand-off views (LEF and Liberty at three corners) are committed in views/ fr
 
 Other open items and known weaknesses:
 
+- `make -n signoff` runs `signoff run` in full, since the recipe calls `$(MAKE)` and make then runs it even with `-n`; the own checks are only printed.
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
 - Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit (`make proofs`, in CI), and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.

@@ -173,7 +173,7 @@ The front end delivers, for every chip, one word for antenna 0 and then one word
 
 Every word is forwarded unchanged to ``smp_out_*`` one cycle after it arrives, including during alignment errors. While the core is in reset, ``smp_out_valid`` is low and words are not taken. The reset synchronizer releases the core at the second rising edge of ``clk`` after ``rst_n`` rises, so the first word taken is the one sampled at the third edge. A word presented in the first or second cycle after ``rst_n`` rises is ignored and not forwarded.
 
-Two words of the same antenna must be at least 10 core cycles apart. A sample bank can be busy with reads for 8 cycles, and each antenna has a one-word write buffer, so a closer pair could overflow it. A word that passes the alignment checks and comes fewer than 10 cycles after the previous word taken for its antenna is dropped, whatever the state of the banks. It sets the ``SAMPLE_OVERFLOW`` flag and resynchronizes the stream (see below), and it still moves the chip index and the expected antenna on.
+Two words of the same antenna must be at least 10 core cycles apart. A sample bank can be busy with reads for 8 cycles, and each antenna has a one-word write buffer, so a closer pair could overflow it. A word that passes the alignment checks and comes fewer than 10 cycles after the previous word written for its antenna is dropped, whatever the state of the banks. It sets the ``SAMPLE_OVERFLOW`` flag and resynchronizes the stream (see below), and it still moves the chip index and the expected antenna on. Spacing is counted from written words only, so a word dropped by the alignment checks or as an overflow does not count.
 
 Stream alignment
 ~~~~~~~~~~~~~~~~
@@ -368,7 +368,7 @@ The reset values suit samples whose wanted path reaches about a quarter of full 
      - a word's chip parity disagrees with the chip index
    * - 2
      - ``SAMPLE_OVERFLOW``
-     - a sample word came fewer than 10 cycles after the previous word of its antenna
+     - a sample word came fewer than 10 cycles after the previous word written for its antenna
    * - 3
      - ``OVERRUN``
      - a window ended while its finger's pending store was full
@@ -390,8 +390,8 @@ A write to ``FINGER[f]`` is stored at once and read back at once, but the schedu
 
 - An enable is a write that sets ``ENABLE`` on a finger that is disabled. It takes effect at the finger's first window end after it is applied. The finger joins its user from the first symbol that no other finger of the user has ended yet, starts its adapted part at zero, and loads ``H_INIT`` into its channel estimate.
 - A disable stops new windows. The windows that ended while the finger was enabled are still served, and their symbols wait for them.
-- A delay change takes effect at the next window end under the new delay. A window that ends less than 16 chips after the finger's previous window end is not served, and a window whose number is not above the last one the finger ended is not served. So no symbol is served twice, and the finger sits out at most one symbol.
-- A write that keeps ``ENABLE`` set changes the delay and ``H_INIT`` and restarts nothing. A change of ``H_INIT`` is used at the finger's next restart.
+- A delay change takes effect at the next window end under the new delay. A window that ends less than 16 chips after the finger's previous window end is not served, and a window whose number is not above the last one the finger ended is not served. So a move of less than 16 chips serves no symbol twice, and the finger sits out at most one symbol. A move of k windows later leaves the finger unserved for about k symbol periods, until its window numbers pass the last one it ended. A move of k windows earlier skips k of its window numbers, and for a user with a single finger these are k soft-word numbers that never come, with no gap flag and no ``DROPPED`` count.
+- A write that keeps ``ENABLE`` set changes the delay and ``H_INIT`` and restarts nothing. A change of ``H_INIT`` is used at the finger's next restart. A restart takes ``H_INIT`` from the table when its lane picks the window.
 - A write that lands while a window of the finger is still filling applies to that window, because the window has not ended.
 - While a finger table write is waiting to be applied, a code write or an enable of another finger of the same user may see the user's latest window number before or after the waiting write, so its first symbol is not specified to the symbol. Software should leave about 500 core cycles between them.
 

@@ -152,9 +152,9 @@ Sample store and input stage
 
 The sample store has four single-port 256x32 SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``): bank ``2a + b`` holds antenna ``a``'s chips of parity ``b``. Chip ``i`` of antenna ``a`` is written to bank ``2a + (i mod 2)`` at address ``(i / 2) mod 256``, as the word arrives (both half-chip phases). The store holds the last 512 chips of each antenna.
 
-The input stage registers ``smp_in_*`` once. That register drives ``smp_out_*`` and the write path, so the west and east port registers are the same flops. Each antenna has a one-word write buffer, because its banks can be busy with reads for 8 cycles. A word waiting in the buffer is written in the first cycle in which its bank is free. A sample bank is busy for at most 8 cycles, so a word that comes 10 cycles or more after the previous word of its antenna always finds the buffer free. The overflow rule is therefore stated by spacing, which does not depend on the read schedule: a word that passes the alignment checks and comes fewer than 10 cycles after the previous word taken for its antenna is dropped (``SAMPLE_OVERFLOW``, resynchronization). The dropped word still moves the chip index and the expected antenna on.
+The input stage registers ``smp_in_*`` once. That register drives ``smp_out_*`` and the write path, so the west and east port registers are the same flops. Each antenna has a one-word write buffer, because its banks can be busy with reads for 8 cycles. A word waiting in the buffer is written in the first cycle in which its bank is free. A sample bank is busy for at most 8 cycles, so a word that comes 10 cycles or more after the previous word of its antenna always finds the buffer free. The overflow rule is therefore stated by spacing from the previous word written for the antenna, which does not depend on the read schedule (Moab-MUD interface, Sample stream).
 
-The chip index and its alignment checks are given in doc/interface.rst (Stream alignment). The input stage keeps a fill count, the number of antenna-0 words taken (passed the checks) since the last start or resynchronization, saturating at 16. When a word of chip ``i`` is written into its bank, the input stage reports a write event (antenna, chip index ``i``, and whether the fill count had reached 16 with chip ``i``'s antenna-0 word). The scheduler uses the event to end windows. A word still in its write buffer at a resynchronization is written but reports no event. The first slot start after a core reset is a start, not a resynchronization, and it is parity-checked like any antenna-0 word.
+The chip index and its alignment checks are given in doc/interface.rst (Stream alignment). The input stage keeps a fill count, the number of antenna-0 words written since the last start or resynchronization, counting an antenna-0 word that caused the resynchronization and was written, saturating at 16. When a word of chip ``i`` is written into its bank, the input stage reports a write event (antenna, chip index ``i``, and whether the fill count had reached 16 with chip ``i``'s antenna-0 word). The scheduler uses the event to end windows. A word still in its write buffer at a resynchronization is written but reports no event. The first slot start after a core reset is a start, not a resynchronization, and it is parity-checked like any antenna-0 word.
 
 Scheduling
 ----------
@@ -182,7 +182,7 @@ The pending store holds one window at ``LANES`` = 4 and two at ``LANES`` = 3. Wh
 Lanes and the frame
 ~~~~~~~~~~~~~~~~~~~
 
-Finger f belongs to lane ``f mod LANES`` at slot ``f / LANES``, so a lane holds 12 fingers (16 at ``LANES`` = 3). A global frame counter runs from 0 to 35. Lane L's sample slot starts at frame cycle ``L * 36 / LANES`` and lasts ``36 / LANES`` cycles. The scheduler chooses, two cycles before the slot starts, one pending window of the lane's fingers, in round-robin order of slots after the one it served last, and issues it as a job at the start of the slot. A job carries the finger, antenna, the window's first chip ``(floor(d/2) + 16n) mod 512``, the phase ``d mod 2``, n, the code to use, and the two restart marks. In the 8 cycles after the job strobe the sample store reads the two banks of the job's antenna in parallel, 2 chips a cycle, and the write port of that antenna is not ready in exactly those cycles. Window beat j (chips 2j and 2j+1) is on the window bus 4 + j cycles after the job strobe, and the finger output leaves the lane exactly 32 cycles after it. ``MU`` and ``Y_SHIFT`` are taken at the job strobe. The other antenna's banks, and the spare cycles of the slot, are free for writes. A lane starts one finger-symbol every 36 cycles, so 4 lanes serve 48 fingers in 432 of the 583 cycles of a symbol, and a window waits at most 432 cycles for its lane.
+Finger f belongs to lane ``f mod LANES`` at slot ``f / LANES``, so a lane holds 12 fingers (16 at ``LANES`` = 3). A global frame counter runs from 0 to 35. Lane L's sample slot starts at frame cycle ``L * 36 / LANES`` and lasts ``36 / LANES`` cycles. The scheduler chooses, two cycles before the slot starts, one pending window of the lane's fingers, in round-robin order of slots after the one it served last, and issues it as a job at the start of the slot. A job carries the finger, antenna, the window's first chip ``(floor(d/2) + 16n) mod 512``, the phase ``d mod 2``, n, the code to use, and the two restart marks. In the 8 cycles after the job strobe the sample store reads the two banks of the job's antenna in parallel, 2 chips a cycle, and the write port of that antenna is not ready in exactly those cycles. Window beat j (chips 2j and 2j+1) is on the window bus 4 + j cycles after the job strobe, and the finger output leaves the lane exactly 32 cycles after it. ``MU`` and ``Y_SHIFT`` are taken at the job strobe. The other antenna's banks, and the spare cycles of the slot, are free for writes. A lane starts one finger-symbol every 36 cycles, so 4 lanes serve 48 fingers in 432 of the 583 cycles of a symbol. A window waits 36 cycles for each window pending ahead of it in its lane, its finger's older one included, and up to 36 cycles for the next pick. At the nominal rate no finger has a second window pending, so a window waits at most 432 cycles for its lane at ``LANES`` = 4 and 576 at ``LANES`` = 3, and its last bank read comes 8 cycles after the job strobe (440 and 584 cycles after the window ends). Above the nominal rate a window can also wait behind its finger's older window and then a further round of the lane.
 
 Code changes
 ~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Sizes
 Cell count and lane count
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane count is the sizing parameter, and it is set to 4. The plan estimated 31,000 cells with about 5,200 flip-flops. The trial synthesis gave 86,475 logic cells (buffers and ties aside) and 11,272 flip-flops at 4 lanes, and 80,694 and 11,109 at 3 lanes, so neither setting is near the estimate, and the planned size is corrected to 86,000 logic cells. We keep 4 lanes because at 3 a window can wait 584 cycles, longer than a finger's 583-cycle window period, and table writes then take effect a window late in the worst case. The counts and the reasoning are in runs/ (Trial synthesis and the lane count).
+The lane count is the sizing parameter, and it is set to 4. The plan estimated 31,000 cells with about 5,200 flip-flops. The trial synthesis gave 86,475 logic cells (buffers and ties aside) and 11,272 flip-flops at 4 lanes, and 80,694 and 11,109 at 3 lanes, so neither setting is near the estimate, and the planned size is corrected to 86,000 logic cells. We keep 4 lanes because at 3 a window can still be read 584 cycles after it ends at the nominal rate (Lanes and the frame), longer than a finger's 583-cycle window period, and table writes then take effect a window late in the worst case. The counts and the reasoning are in runs/ (Trial synthesis and the lane count).
 
 .. list-table:: Flip-flops by unit at 4 lanes
    :header-rows: 1

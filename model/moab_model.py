@@ -40,8 +40,8 @@ STATUS_RUNNING = 1 << 8
 WORD_SPACING = 10
 REGISTER_ACCESS_CYCLES = 10
 CFG_CLK_CYCLES_X10 = 28
-# A window is read from the sample store at most 440 cycles after it ends (588 at
-# LANES = 3), and its soft word reaches the FIFO well inside 800 cycles. The model
+# A window is read from the sample store at most 440 cycles after it ends (584 at
+# LANES = 3) at the nominal rate, and its soft word reaches the FIFO well inside 800 cycles. The model
 # uses these bounds only to decide which symbols a resynchronization, a core reset
 # or a stall can catch in flight, and which table writes may still be staged.
 PENDING_CYCLES = {4: 480, 3: 624}

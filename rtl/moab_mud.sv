@@ -38,6 +38,7 @@ module moab_mud #(
   // RESETS AND TEST
   logic core_rst_n;
   logic cfg_core_rst_n;
+  logic core_rst_cfg_n;                 // core reset, released on cfg_clk
   logic test_enable;
 
   moab_reset_sync u_core_reset_sync (
@@ -52,6 +53,13 @@ module moab_mud #(
     .rst_n      (cfg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (cfg_core_rst_n)
+  );
+
+  moab_reset_sync u_core_cfg_reset_sync (
+    .clk        (cfg_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_rst_cfg_n)
   );
 
   assign test_enable = scan_en || test_mode;
@@ -104,22 +112,23 @@ module moab_mud #(
   logic [31:0] core_rdata;
 
   moab_reg_cdc u_reg_cdc (
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_core_rst_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .core_request (core_request),
-    .core_write   (core_write),
-    .core_addr    (core_addr),
-    .core_wdata   (core_wdata),
-    .core_done    (core_done),
-    .core_rdata   (core_rdata)
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_core_rst_n),
+    .core_rst_cfg_n (core_rst_cfg_n),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .core_request   (core_request),
+    .core_write     (core_write),
+    .core_addr      (core_addr),
+    .core_wdata     (core_wdata),
+    .core_done      (core_done),
+    .core_rdata     (core_rdata)
   );
 
   // CONTROL AND SCHEDULER

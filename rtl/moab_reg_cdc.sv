@@ -3,6 +3,7 @@ module moab_reg_cdc (
   // Register port side
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        core_rst_cfg_n,       // core reset, released on cfg_clk
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -23,37 +24,40 @@ module moab_reg_cdc (
 
   // CFG_CLK DOMAIN
   logic        request;                 // open request, seen by the core
+  logic        request_next;
+  logic        acknowledge;
   logic        ack_seen;
   logic        busy_seen;               // core still sees a request
-  logic        idle;
+  logic        idle;                    // payload loads, a request may be taken
   logic        payload_write;
   logic [7:0]  payload_addr;
   logic [31:0] payload_wdata;
-  logic        ack_taken;               // read data loaded, reg_ack may rise
   logic [31:0] read_data_held;
-  logic [31:0] read_data;               // clk domain, held until the request drops
+  logic [31:0] read_data;               // clk domain, held until the next read
 
-  // The payload is taken only while both sides are idle. Its flops have no
-  // reset, and busy_seen resets high, so a register port reset in the middle
-  // of an access leaves the payload frozen until the core has dropped the
-  // request.
-  assign idle = !request && !ack_seen && !busy_seen;
+  // The request to the core drops in the cycle after reg_ack rises, so an
+  // access that was acknowledged is not performed again after a core reset
+  // while the master still holds reg_req.
+  assign request_next = reg_req && !acknowledge && (request || idle);
 
-  // reg_ack leaves a flop of its own. It is high in exactly the cycles in
-  // which request, the synchronized done flag and its delayed copy are all
-  // high, because done falls only after the request has dropped.
-  logic acknowledge;
-
+  // Handshake
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      request <= 1'b0;
+      request     <= 1'b0;
       acknowledge <= 1'b0;
+      idle        <= 1'b0;
     end else begin
-      request <= reg_req && (request || idle);
-      acknowledge <= reg_req && (request || idle) && ack_seen;
+      request     <= request_next;
+      acknowledge <= reg_req && (acknowledge || (request && ack_seen));
+      idle        <= !request_next && !ack_seen && !busy_seen;
     end
   end
 
+  // idle is a flop that the port reset clears, so no reset edge can open the
+  // payload. A combination of request and busy_seen, which the reset drives
+  // in opposite directions, could pulse high at reset assertion. The payload
+  // flops have no reset and stay frozen until the core has dropped the
+  // request.
   always_ff @(posedge cfg_clk) begin
     if (idle) begin
       payload_write <= reg_write;
@@ -62,19 +66,15 @@ module moab_reg_cdc (
     end
   end
 
-  // Read data is taken into cfg_clk when the synchronized done flag rises,
-  // as reg_ack rises, so every port output launches from a cfg_clk flop. read_data has been stable for two cfg_clk cycles by then. A
-  // done flag left over from an access abandoned by a register port reset
-  // loads nothing, since no request is open.
+  // Read data is loaded at the edge at which reg_ack rises. read_data has
+  // been stable for two cfg_clk cycles by then. A core reset that clears
+  // ack_seen in the setup window of that edge can leave reg_ack and these
+  // flops with different decisions.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
-      ack_taken      <= 1'b0;
       read_data_held <= '0;
-    end else begin
-      ack_taken <= ack_seen;
-      if (request && ack_seen && !ack_taken && !payload_write) begin
-        read_data_held <= read_data;
-      end
+    end else if (reg_req && request && ack_seen && !acknowledge && !payload_write) begin
+      read_data_held <= read_data;
     end
   end
 
@@ -117,9 +117,11 @@ module moab_reg_cdc (
   assign core_wdata = payload_wdata;
 
   // RETURN PATH
+  // The core reset clears a done flag still on its way to cfg_clk, so the
+  // request is performed again after the reset.
   moab_sync u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (core_rst_cfg_n),
     .d     (done),
     .q     (ack_seen)
   );

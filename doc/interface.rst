@@ -239,7 +239,7 @@ The register port is a four-phase handshake on ``cfg_clk``:
 1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. They must stay stable while ``reg_req`` is high.
 2. The block performs the access in the core and raises ``reg_ack``. For a read, ``reg_rdata`` changes to the read data in the cycle in which ``reg_ack`` rises.
 3. The master lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The next request may start in the following cycle.
+4. The block lowers ``reg_ack``. Outside a register port reset it does so only after ``reg_req`` has fallen. The next request may start in the following cycle.
 
 An access takes at most 12 ``cfg_clk`` cycles from request to acknowledge. A write to a code register may be held longer (see the code registers). ``reg_rdata`` is a ``cfg_clk`` register. It keeps the data of the last read until the next read is acknowledged, and it is 0 after a register port reset.
 
@@ -249,7 +249,8 @@ Resets and the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - While ``cfg_rst_n`` is low, ``reg_ack`` is low and requests are not taken. A request that is open when ``cfg_rst_n`` falls is abandoned on the register side. The core either completes it with the address, data and direction that were presented, or does not perform it at all, and it never writes any other register.
-- While ``rst_n`` is low, the core does not take requests, so ``reg_ack`` stays low. A request held across the core reset is performed once the reset ends, on registers that hold their reset values.
+- While ``rst_n`` is low, the core does not take requests and ``reg_ack`` does not rise. A request that has not been acknowledged when ``rst_n`` falls is performed once the reset ends, on registers that hold their reset values. This holds even if the core had performed it before the reset, so a write lands again and a read returns the value after the reset.
+- A request that was acknowledged before ``rst_n`` fell is not performed again, provided ``rst_n`` stays low for at least one ``clk`` cycle. ``reg_ack`` stays high until ``reg_req`` falls, and ``reg_rdata`` keeps the data read before the reset.
 - A reset of one domain leaves the other working. The core keeps processing samples through a register port reset, and the register port stays usable through a core reset (its requests wait).
 - In the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises, a request may be raised and will be served.
 

@@ -16,7 +16,7 @@ Runs
      - 48 fingers, 8 users, 3.84 Mcps, ``soft_ready`` high; prints ``FIGURE soft_symbols_per_kcycle`` and the longest window-to-soft-word latency, and fails on any drop, gap flag or error flag
      - throughput, activity for power
    * - ``core_reset``
-     - ``rst_n`` pulsed in mid-traffic, with a sample word, a write or a read in the first cycle after it ends, and a read raised halfway through a reset that must return the reset value
+     - ``rst_n`` pulsed in mid-traffic, with a sample word, a write or a read in the first cycle after it ends, a read raised halfway through a reset that must return the reset value, and reads and writes that the core has served when ``rst_n`` falls, 50 ns or 25 ns after their request is taken, which must be served again after the reset
      - core reset alone, register port across it
    * - ``cfg_reset``
      - ``cfg_rst_n`` pulsed in mid-traffic, during an open register write, and three ``cfg_clk`` cycles into a read, when the core has served the read and its done flag is high but ``reg_ack`` has not risen, with a read or a write in the first cycle after it ends; soft words must go on unchanged
@@ -76,7 +76,7 @@ Each run has two files in tests/cases/RUN/, read by ``$readmemh``. The first lin
      - bits 39:32 address, bits 31:0 expected data, bit 40 set to check the ``DROPPED`` counter against the testbench's own count of skipped symbols instead of bits 31:0
    * - 4
      - core reset
-     - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises; bit 17 set if the next entry, a read or write, is raised while ``rst_n`` is low
+     - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises; bit 17 set if the next entry, a read or write, is raised while ``rst_n`` is low; bit 18 set if the next entry, a read or write, is raised before the reset and ``rst_n`` falls bits 27:20 ns after the ``cfg_clk`` edge that takes its request
    * - 5
      - register port reset
      - bits 15:0 ``cfg_clk`` cycles with ``cfg_rst_n`` low; bit 16 as for kind 4; bit 17 set if the reset is asserted while the previous entry's register write is still open (``reg_req`` high, before ``reg_ack``); bit 18 set if it is asserted three ``cfg_clk`` cycles into the previous entry's read, before ``reg_ack`` (the bench fails the entry if the read has ended by then). That the core's done flag is high at that point was seen once with a probe of ``u_reg_cdc.done`` in the RTL simulation, which is not kept, because the bench also runs on the gate netlist.
@@ -96,6 +96,7 @@ Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. 
 - With bit 16 of a reset entry clear, the next entry starts in the third cycle after the reset rises, the first cycle in which a word or request is taken.
 - For bit 17 of kind 5 the previous entry is a kind-2 write. The testbench asserts ``cfg_rst_n`` one ``cfg_clk`` cycle after raising that write's ``reg_req``, and lowers ``reg_req`` with it.
 - For bit 17 of kind 4 the testbench raises the next entry's request after half of the reset cycles, at the next ``cfg_clk`` edge, and releases ``rst_n`` after the rest. The entry after it starts when the reset is over, and a further register entry waits for the access to finish.
+- For bit 18 of kind 4 the testbench leaves the port idle for 6 ``cfg_clk`` cycles and raises the next entry's request at a ``cfg_clk`` edge chosen so that a ``clk`` edge follows the request edge by 0.5 to 2 ns. The core then sets its done flag about 15 ns after the request is taken, so at 25 ns ``rst_n`` falls between the two flops of the return synchronizer and at 50 ns after both. These times were seen once with a probe of ``u_reg_cdc`` in the RTL simulation, which is not kept. The rest is as for bit 17.
 - The 12-cycle acknowledge bound is checked for every access except code writes, kind-8 writes and accesses that overlap a core reset.
 
 ``expect.mem`` holds the expected soft words in the order in which the model emits them. It lists only symbols that can be emitted. A symbol that a resynchronization is certain to close is left out, because its 4-bit number could be taken for the next word's. Words of different users are checked independently, so their order across users is free.
@@ -130,5 +131,7 @@ The register port is checked at every falling edge of ``cfg_clk``:
 - A read's data must be on ``reg_rdata`` in the cycle in which ``reg_ack`` rises, and must not change while ``reg_ack`` is high.
 - In every other cycle ``reg_rdata`` must hold the data of the last read, and it must be 0 during a register port reset and until the next read.
 - A request raised while ``rst_n`` is low must not be acknowledged before ``rst_n`` rises, and it must return the reset value of its register.
+
+Every edge of ``reg_ack`` is also checked when it happens, because an acknowledge of one cycle can fall before the master lowers ``reg_req`` and be gone at the next falling edge. ``reg_ack`` must not rise while ``rst_n`` is low, and it must not fall while ``reg_req`` is high unless ``cfg_rst_n`` has fallen.
 
 A run ends with ``BENCH PASS`` only when every check passed and the watchdog did not fire.

@@ -132,6 +132,14 @@ class Run:
         self.block_started = False
         self.streaming = False
 
+    # The next entry's request is raised first, and rst_n falls after_ns
+    # after the cfg_clk edge that takes it.
+    def reset_in_access(self, cycles, after_ns):
+        self.add(mm.reset_entry(cycles, after_request_ns=after_ns))
+        self.start_chip = None
+        self.block_started = False
+        self.streaming = False
+
     def cfg_reset(self, cycles=8, first_cycle=True, during_write=False, during_read=False):
         self.add(mm.cfg_reset_entry(cycles, first_cycle, during_write, during_read))
 
@@ -341,8 +349,26 @@ def core_reset(lanes):
     run.jump_to_slot(12)
     run.chips(150)
     run.read(mm.ADDR_STATUS)
+    run.until_clear()
+    reset_in_access(run)
     run.end()
     return run
+
+
+# The core has served the access when rst_n falls. At 50 ns its done flag has
+# passed both return synchronizer flops, at 25 ns only the first. The access
+# is served again after the reset, so a read returns the reset value and a
+# write is kept.
+def reset_in_access(run):
+    spare = 47
+    for after_ns in (50, 25):
+        run.reset_in_access(20, after_ns)
+        run.read(mm.ADDR_CODE + 6, settle=False)
+        run.write(mm.ADDR_CODE + 6, 0x3C5A, settle=False)
+    for after_ns, value in ((50, 0x1234_0042), (25, 0x5678_0107)):
+        run.reset_in_access(20, after_ns)
+        run.write(spare, value, settle=False)
+        run.read(spare, settle=False)
 
 
 def cfg_reset(lanes):

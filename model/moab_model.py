@@ -179,8 +179,9 @@ def read_entry(addr, data, dropped_check=False):
     return (KIND_READ << 60) | (int(dropped_check) << 40) | ((addr & 0xFF) << 32) | (data & 0xFFFFFFFF)
 
 
-def reset_entry(cycles, first_cycle=False, access=False):
-    return (KIND_RESET << 60) | (int(access) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
+def reset_entry(cycles, first_cycle=False, access=False, after_request_ns=0):
+    return (KIND_RESET << 60) | ((after_request_ns & 0xFF) << 20) | (int(after_request_ns > 0) << 18) | \
+        (int(access) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
 
 
 def cfg_reset_entry(cycles, first_cycle=False, during_write=False, during_read=False):
@@ -534,11 +535,12 @@ class Model:
         kind = entry >> 60
         if kind in (KIND_WRITE, KIND_READ, KIND_WRITE_NOWAIT) and self.held_access:
             raise ModelError(f"entry {self.index}: register access while a code write is held")
-        # An access raised during a core reset is served on the reset values.
+        # An access raised during a core reset, or held across one, is served
+        # on the reset values.
         if self.access_in_reset:
             if kind not in (KIND_WRITE, KIND_READ) or entry >> 40 & 1 or \
                     ADDR_CODE <= (entry >> 32 & 0xFF) < ADDR_CONTROL and kind == KIND_WRITE:
-                raise ModelError(f"entry {self.index}: a core reset with bit 17 needs a plain read or write next")
+                raise ModelError(f"entry {self.index}: a core reset with bit 17 or 18 needs a plain read or write next")
             self.access_in_reset = False
         if kind in (KIND_WRITE, KIND_READ, KIND_WRITE_NOWAIT, KIND_CFG_RESET):
             for lane in self.lane_schedules:
@@ -558,7 +560,7 @@ class Model:
             self.check_read(entry)
         elif kind == KIND_RESET:
             self.core_reset()
-            self.access_in_reset = bool(entry >> 17 & 1)
+            self.access_in_reset = bool(entry >> 17 & 3)
             self.time += entry & 0xFFFF
             self.release = self.time if entry >> 16 & 1 else None
             if self.release is None:

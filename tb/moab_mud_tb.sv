@@ -12,6 +12,7 @@ module moab_mud_tb;
   localparam int ACK_CYCLES_MAX = 12;         // cfg_clk cycles, request to acknowledge
   localparam int ACK_TIMEOUT = 2000;          // cfg_clk cycles
   localparam int READ_RESET_CYCLES = 3;      // cfg_clk cycles into a read for a reset with bit 18
+  localparam int ACCESS_RESET_IDLE = 6;      // cfg_clk cycles of idle port before a core reset with bit 18
   localparam int ERROR_LIMIT = 10;
   localparam int CFG_PERIOD_PS = 20000;
   localparam real CFG_PERIOD_NS = CFG_PERIOD_PS / 1000.0;
@@ -298,6 +299,10 @@ module moab_mud_tb;
     logic [63:0] entry = stimulus[index];
     int cycles = int'(entry[15:0]);
 
+    if (entry[18]) begin
+      play_reset_in_access(index);
+      return;
+    end
     clk_align();
     rst_n = 1'b0;
     core_reset_index = index;
@@ -321,6 +326,62 @@ module moab_mud_tb;
       cycles -= cycles / 2;
     end
     repeat (cycles)
+      clk_step();
+    rst_n = 1'b1;
+    if (!entry[16])
+      repeat (2)
+        clk_step();
+  endtask
+
+  // With bit 18 the next entry's request is raised first and rst_n falls
+  // bits 27:20 ns after the cfg_clk edge that takes it. The port is left idle
+  // first, so that this edge is the first one after reg_req rises. The edge
+  // is chosen to have a clk edge 0.5 to 2 ns after it, so that the core sets
+  // its done flag about 15 ns after it, 5 ns before the next cfg_clk edge.
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  task automatic play_reset_in_access(input int index);
+    logic [63:0] entry = stimulus[index];
+    int after_ns = int'(entry[27:20]);
+    int tries = 0;
+    realtime taken;
+    realtime lead;
+
+    if (!(stimulus[index + 1][63:60] inside {4'd2, 4'd3}))
+      fail($sformatf("entry %0d: core reset in an access needs a read or write after it", index));
+    while (access_busy)
+      @(negedge cfg_clk);
+    repeat (ACCESS_RESET_IDLE)
+      cfg_step();
+
+    // request edge
+    forever begin
+      taken = cfg_drive_time - CFG_DRIVE_NS + CFG_PERIOD_NS;
+      lead = clk_rise_time + clk_period_ns * $ceil((taken - clk_rise_time) / clk_period_ns) - taken;
+      if (lead >= 0.5 && lead <= 2.0)
+        break;
+      tries++;
+      if (tries > 10) begin
+        fail($sformatf("entry %0d: no cfg_clk edge with a clk edge 0.5 to 2 ns after it", index));
+        break;
+      end
+      cfg_step();
+    end
+
+    access_busy = 1'b1;
+    fork
+      register_access(index + 1);
+    join_none
+    @(posedge cfg_clk);
+    #(after_ns);
+    rst_n = 1'b0;
+    core_reset_index = index;
+    dropped_floor = index;
+    dropped_since_clear = 0;
+    repeat (int'(entry[15:0]))
       clk_step();
     rst_n = 1'b1;
     if (!entry[16])
@@ -678,6 +739,17 @@ module moab_mud_tb;
     ack_before = reg_ack === 1'b1;
   end
 
+  // A one-cycle acknowledge can fall before the master has lowered reg_req
+  // and be gone at the next sampling edge, so its edges are checked as they
+  // happen. A register port reset clears reg_ack at any time.
+  always @(posedge reg_ack)
+    if (checking && !finished && !rst_n)
+      fail("reg_ack rose with rst_n low");
+
+  always @(negedge reg_ack)
+    if (checking && !finished && reg_req && cfg_rst_n)
+      fail("reg_ack fell with reg_req still high");
+
   // THROUGHPUT
   task automatic report_throughput();
     real total = 0.0;
@@ -780,7 +852,7 @@ module moab_mud_tb;
         4'd2, 4'd3, 4'd8: play_register(index);
         4'd4: begin
           play_core_reset(index);
-          if (entry[17])
+          if (entry[17] || entry[18])
             index++;
         end
         4'd5: play_register_reset(index);

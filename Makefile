@@ -19,6 +19,8 @@ mutants:
 ci-function:
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory cdc-reset-test
+	$(MAKE) --no-print-directory cdc-reset-cases
 	$(MAKE) --no-print-directory vectors
 	git diff --exit-code --stat -- tests/cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)

@@ -135,3 +135,15 @@ The register port is checked at every falling edge of ``cfg_clk``:
 Every edge of ``reg_ack`` is also checked when it happens, because an acknowledge of one cycle can fall before the master lowers ``reg_req`` and be gone at the next falling edge. ``reg_ack`` must not rise while ``rst_n`` is low, and it must not fall while ``reg_req`` is high unless ``cfg_rst_n`` has fallen.
 
 A run ends with ``BENCH PASS`` only when every check passed and the watchdog did not fire.
+
+Register port reset race
+------------------------
+
+A register port reset must never enable the load of the payload flops (``reg_addr``, ``reg_write``, ``reg_wdata``) while the core still holds the request. This depends on the order in which flops of ``moab_reg_cdc`` see ``cfg_rst_n``, which a zero-delay simulation of the whole block cannot show, so it is tested by a testbench of ``moab_reg_cdc`` alone (tests/cdc/reg_cdc_reset_tb.sv) that forces internal flops. Signoff's bench rules do not apply to it. ``make cdc-reset-test`` builds it with Verilator and runs it on rtl/moab_reg_cdc.sv.
+
+- The core side holds every request for 8 ``clk`` cycles before it raises ``core_done``, so that ``core_request`` is still high when the reset comes.
+- After two plain accesses, a write is raised. ``cfg_rst_n`` falls 1 ns before the second ``cfg_clk`` edge after ``reg_req`` rises, when the request flop is set and the core already sees the request. At the same moment the master lowers ``reg_req`` and inverts ``reg_addr``, ``reg_write`` and ``reg_wdata``.
+- One flop is forced to its value from before the reset across that edge, and to its reset value (taken during the first reset) 1 ns after it. The first time this is ``request``, so that ``busy_seen`` sees the reset first. The second time it is ``busy_seen``, so that ``request`` sees it first.
+- The testbench fails if ``core_addr``, ``core_write`` or ``core_wdata`` differs from the payload presented with the open request at any time while ``core_request`` is high, if a read returns other data than the core gave, or if an access is not acknowledged.
+
+A renamed or missing ``request`` or ``busy_seen`` stops the build, which fails the test. ``make cdc-reset-cases`` runs the test on edited copies of the RTL, where it must fail with the expected message.

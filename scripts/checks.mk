@@ -62,3 +62,36 @@ xcheck-cases:
 	    echo "ok   $$case: $$(grep -m1 -F -- "$$expect" $$work/xcheck_report.log)"; \
 	  fi; \
 	done
+
+# REGISTER PORT RESET RACE
+CDC_BUILD := build/cdc
+
+.PHONY: cdc-reset-test cdc-reset-cases
+
+cdc-reset-test:
+	scripts/cdc_reset.sh rtl/moab_reg_cdc.sv $(CDC_BUILD)/rtl
+
+# Each case edits a copy of the register crossing with sed, and the test must
+# fail on it with the expected message.
+# $(call cdc_case,NAME,SED SCRIPT,TEXT IN THE COPY,EXPECTED MESSAGE)
+define cdc_case
+	@rm -rf $(CDC_BUILD)/$(1)
+	@mkdir -p $(CDC_BUILD)/$(1)
+	@sed $(2) rtl/moab_reg_cdc.sv > $(CDC_BUILD)/$(1)/moab_reg_cdc.sv
+	@text=$(3); expect=$(4); work=$(CDC_BUILD)/$(1); \
+	grep -qF -- "$$text" $$work/moab_reg_cdc.sv || { echo "FAIL cdc case $(1): the edit was not made"; exit 1; }; \
+	if scripts/cdc_reset.sh $$work/moab_reg_cdc.sv $$work/run > $$work/report.log 2>&1; then \
+	  echo "FAIL cdc case $(1): the test passed"; exit 1; \
+	elif ! grep -qF -- "$$expect" $$work/report.log; then \
+	  echo "FAIL cdc case $(1): no '$$expect' in the report"; tail -5 $$work/report.log; exit 1; \
+	else \
+	  echo "ok   cdc case $(1): $$(grep -m1 -F -- "$$expect" $$work/report.log)"; \
+	fi
+endef
+
+CDC_RENAMED_SED := 's/\bbusy_seen\b/busy_held/g'
+CDC_RENAMED_TEXT := 'busy_held'
+CDC_RENAMED_EXPECT := "Can't find definition of 'busy_seen'"
+
+cdc-reset-cases:
+	$(call cdc_case,renamed,$(CDC_RENAMED_SED),$(CDC_RENAMED_TEXT),$(CDC_RENAMED_EXPECT))

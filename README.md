@@ -74,5 +74,6 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make flow-eco5`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), the fifth (hold on the extraction of the fourth, with the trunk wires held), and the final database, netlist, GDS and picture; the finish stage fails on a negative worst setup or hold slack at either corner in `func` or `shift` |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match, the abutted pair, and the spacing and the kit's DRC deck across the seam of two abutted instances |
+| `make cdc-reset-test`, `make cdc-reset-cases` | the testbench of the register crossing alone, which resets the register port while the core holds a request, with one of two flops seeing the reset late, and its bad inputs, which must fail; both run in `make ci` |
 | `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on route 19's fourth ECO round (hold -0.018 ns at the fast corner) |
 | `make signoff` | rebuilds the layout and the views, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

@@ -13,14 +13,15 @@ module reg_cdc_reset_tb;
   localparam int  ERROR_LIMIT   = 10;
 
   // PORTS
-  logic        clk        = 1'b0;
-  logic        cfg_clk    = 1'b0;
-  logic        rst_n      = 1'b1;
-  logic        cfg_rst_n  = 1'b1;
-  logic        reg_req    = 1'b0;
-  logic        reg_write  = 1'b0;
-  logic [7:0]  reg_addr   = '0;
-  logic [31:0] reg_wdata  = '0;
+  logic        clk            = 1'b0;
+  logic        cfg_clk        = 1'b0;
+  logic        rst_n          = 1'b1;
+  logic        cfg_rst_n      = 1'b1;
+  logic        core_rst_cfg_n = 1'b1;   // rst_n released on cfg_clk
+  logic        reg_req        = 1'b0;
+  logic        reg_write      = 1'b0;
+  logic [7:0]  reg_addr       = '0;
+  logic [31:0] reg_wdata      = '0;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   wire         core_request;
@@ -30,24 +31,7 @@ module reg_cdc_reset_tb;
   wire         core_done;
   wire  [31:0] core_rdata;
 
-  moab_reg_cdc dut (
-    .cfg_clk      (cfg_clk),
-    .cfg_rst_n    (cfg_rst_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .core_request (core_request),
-    .core_write   (core_write),
-    .core_addr    (core_addr),
-    .core_wdata   (core_wdata),
-    .core_done    (core_done),
-    .core_rdata   (core_rdata)
-  );
+  moab_reg_cdc dut (.*);
 
   // CLOCKS
   initial forever #(CLK_PERIOD_NS / 2.0) clk = !clk;
@@ -223,12 +207,15 @@ module reg_cdc_reset_tb;
     #(0.5);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    core_rst_cfg_n = 1'b0;
     repeat (4)
       cfg_step();
     request_reset_value = dut.request;
     busy_seen_reset_value = dut.busy_seen;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    cfg_step();
+    core_rst_cfg_n = 1'b1;
     repeat (3)
       cfg_step();
     checking = 1'b1;

@@ -146,4 +146,7 @@ A register port reset must never enable the load of the payload flops (``reg_add
 - One flop is forced to its value from before the reset across that edge, and to its reset value (taken during the first reset) 1 ns after it. The first time this is ``request``, so that ``busy_seen`` sees the reset first. The second time it is ``busy_seen``, so that ``request`` sees it first.
 - The testbench fails if ``core_addr``, ``core_write`` or ``core_wdata`` differs from the payload presented with the open request at any time while ``core_request`` is high, if a read returns other data than the core gave, or if an access is not acknowledged.
 
-A renamed or missing ``request`` or ``busy_seen`` stops the build, which fails the test. ``make cdc-reset-cases`` runs the test on edited copies of the RTL, where it must fail with the expected message.
+A renamed or missing ``request`` or ``busy_seen`` stops the build, which fails the test. ``make cdc-reset-cases`` runs the test on two edited copies of the RTL, where it must fail with the expected message:
+
+- the payload loaded while ``!request && !ack_seen && !busy_seen`` instead of while ``idle`` is high, which is the enable that the reset could pulse, and which fails in the order with ``busy_seen`` late,
+- ``busy_seen`` renamed, which fails the build.

@@ -89,9 +89,16 @@ define cdc_case
 	fi
 endef
 
+# The payload load enable as it was before it became a flop of its own
+CDC_OLD_ENABLE_SED := 's/^    if (idle) begin$$/    if (!request \&\& !ack_seen \&\& !busy_seen) begin/'
+CDC_OLD_ENABLE_TEXT := 'if (!request && !ack_seen && !busy_seen) begin'
+CDC_OLD_ENABLE_EXPECT := 'core sees write'
+
+# busy_seen renamed
 CDC_RENAMED_SED := 's/\bbusy_seen\b/busy_held/g'
 CDC_RENAMED_TEXT := 'busy_held'
 CDC_RENAMED_EXPECT := "Can't find definition of 'busy_seen'"
 
 cdc-reset-cases:
+	$(call cdc_case,old_enable,$(CDC_OLD_ENABLE_SED),$(CDC_OLD_ENABLE_TEXT),$(CDC_OLD_ENABLE_EXPECT))
 	$(call cdc_case,renamed,$(CDC_RENAMED_SED),$(CDC_RENAMED_TEXT),$(CDC_RENAMED_EXPECT))

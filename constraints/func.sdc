@@ -60,8 +60,8 @@ set_output_delay {*}$clk_edge -max $clk_quarter $clk_outputs
 set_output_delay {*}$clk_edge -min 0.0 $clk_outputs
 
 # The core reset is asserted asynchronously and released through its reset
-# synchronizer, so only the wire to the synchronizer and the test-mode bypass
-# is bounded, to one clk period.
+# synchronizers in clk and cfg_clk, so only the wires to the synchronizers and
+# the test-mode bypass are bounded, to one clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal of an asynchronous reset against clk has no defined timing.
 set_false_path -hold -from [get_ports rst_n]

@@ -42,8 +42,9 @@ set_input_delay {*}$clk_edge -min 0.0 $clk_inputs
 set_output_delay {*}$clk_edge -max $quarter $clk_outputs
 set_output_delay {*}$clk_edge -min 0.0 $clk_outputs
 
-# The core reset pin reaches every clk register directly in test mode. It is
-# held inactive during shift, so only its wire is bounded, to one period.
+# The core reset pin reaches every clk register, and the register crossing's
+# return synchronizer on cfg_clk, directly in test mode. It is held inactive
+# during shift, so only its wire is bounded, to one period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal of a reset held inactive during shift has no defined timing.
 set_false_path -hold -from [get_ports rst_n]

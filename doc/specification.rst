@@ -26,7 +26,7 @@ Clocks, resets and modes
      - 20 ns
      - register port handshake, asynchronous to ``clk``
 
-- ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through a reset synchronizer (``moab_reset_sync``) in their own domain. In ``test_mode`` the internal resets follow the pins directly.
+- ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through a reset synchronizer (``moab_reset_sync``) in their own domain. ``rst_n`` also clears the register crossing's return synchronizer on ``cfg_clk``, through a second reset synchronizer in that domain. In ``test_mode`` the internal resets follow the pins directly.
 - Sign-off modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz from the tester with ``scan_en`` and ``test_mode`` high.
 - Full scan with four balanced chains on ``clk`` and one on ``cfg_clk``, so no chain crosses a domain.
 - Clock gates are instantiated through ``moab_clock_gate`` (``sg13g2_slgcp_1``): one for each MAC lane, one for each correlator and one for the back end. ``scan_en`` or ``test_mode`` opens every gate.

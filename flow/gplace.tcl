@@ -34,7 +34,7 @@ set band_limits [dict create \
   back [list [$core yMin] [expr {[lindex $fourth 0] - $halo}]]]
 set unit_band {
   u_control north u_reg_cdc north u_input_stage north u_sample_store north
-  u_core_reset_sync north u_cfg_reset_sync north
+  u_core_reset_sync north u_cfg_reset_sync north u_core_cfg_reset_sync north
   {g_lane\[0\]} lanes01 {g_lane\[1\]} lanes01
   {g_lane\[2\]} lanes23 {g_lane\[3\]} lanes23
   u_channel_est back u_combiner back

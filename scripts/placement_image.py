@@ -32,7 +32,7 @@ units = [
     ("lane 3", ("u_lane_array/g_lane\\[3\\]",), 0x0b6e4f),
     ("channel estimator", ("u_channel_est/",), 0x9467bd),
     ("combiner", ("u_combiner/",), 0x8c564b),
-    ("reset synchronizers", ("u_cfg_reset_sync/", "u_core_reset_sync/"), 0xe377c2),
+    ("reset synchronizers", ("u_cfg_reset_sync/", "u_core_reset_sync/", "u_core_cfg_reset_sync/"), 0xe377c2),
     ("other", ("",), 0x9a9a9a),
     ("SRAM macros", None, 0x3c3c3c),
 ]

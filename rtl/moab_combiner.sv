@@ -115,7 +115,9 @@ module moab_combiner #(
   // The add takes the cycle after the match, because the match, the
   // 16-way select and a 19-bit carry do not fit one cycle together. Tokens
   // come at least 9 cycles apart (one lane slot), so an accumulator never
-  // meets a second token while its first add is pending.
+  // meets a second token while its first add is pending. A match in the
+  // cycle in which its accumulator is given to a new symbol compared the old
+  // number, so its add is dropped and the result discarded.
   logic [SLOTS-1:0] add_slot;
   logic [18:0]      add_base_i;
   logic [18:0]      add_base_q;
@@ -125,7 +127,7 @@ module moab_combiner #(
     if (!rst_n) begin
       add_slot <= '0;
     end else begin
-      add_slot <= token_match;
+      add_slot <= token_match & ~allocate;
     end
   end
 

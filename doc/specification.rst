@@ -173,7 +173,7 @@ A write event of antenna a and chip i ends window ``n = ((i - floor(d/2) - 15) m
 - Otherwise ``last_n = n`` and ``last_end = i``, ``user_last`` is updated (below), and the window is served when all of these hold: the fill count is 16; ``last_end`` was none or ``(i - last_end) mod 512`` is at least 16; the finger's pending store has room. A window that fails only the last condition sets ``OVERRUN``.
 - A served window becomes pending, with its number, and the finger becomes a member of symbol n of its user (the combiner is told at once, see Combiner rules).
 - The user's ``user_last`` becomes n if it was none or ``later(n, user_last)``, whether or not the window is served.
-- When several fingers of one user end windows on one event, their numbers agree under the delay rule. The hardware uses the number of the lowest-numbered finger for the user's member strobe and ``user_last``.
+- Under the delay rule the fingers of one user that end windows on one event end at most two numbers, n and n + 1. Each served window is a member of its own number, and ``user_last`` takes the later one.
 
 A window refused for want of room is lost to its finger alone. It does not become pending, and the finger is not a member of symbol n, so the symbol completes with the user's other members, or is never opened when the finger was its only one. A refusal drops no symbol, sets no gap flag and does not count in ``DROPPED``. The finger's next window is served as usual once the store has room, and its adapted part and estimate go on from its last served window. Which window is refused follows from the lane's order (Lanes and the frame). A window stays pending until its lane picks it, after every pending window ahead of it in round-robin order, and a window whose write event comes before the job strobe of its finger's pending window finds no room.
 
@@ -191,7 +191,7 @@ Each user has a current code and, while a change waits, a next code with its fir
 
 A job takes the next code if a change waits and ``later(n, n_new)`` or ``n = n_new``, else the current code. Every finger carries a mark that is set on each of its user's code writes. A job that takes the newest written code clears the mark, and restarts the adapted part if the mark was set.
 
-The change reaches all fingers when any enabled finger of the user ends a window (served or not, including one that does not advance ``last_n``) with ``(n - n_new) mod 32`` from 2 to 15, because the user's delays lie within one symbol, so every window below ``n_new`` has ended at least 16 chips earlier and been issued. The next code then becomes the current one. A change also completes at once on a resynchronization and when the user has no enabled finger, and a code write that lands in the same cycle as a resynchronization takes effect at once. A second code write for the user waits until the first change completes, and is then performed before the next write event, so its ``n_new`` is one above the window that completed the first change. A read of ``CODE[u]`` returns the next code while a change waits.
+The change reaches all fingers when any enabled finger of the user ends a window (served or not, including one that does not advance ``last_n``) with ``(n - n_new) mod 32`` from 2 to 15, because the user's delays lie within one symbol, so every window below ``n_new`` has ended. The next code becomes the current one when, in addition, no window of the user below ``n_new`` is pending, since above the nominal rate a window can wait longer than two window periods for its lane. A change also completes at once on a resynchronization and when the user has no enabled finger, and a code write that lands in the same cycle as a resynchronization takes effect at once. A second code write for the user waits until the first change completes, and its ``n_new`` is one above ``user_last`` at that time. A read of ``CODE[u]`` returns the next code while a change waits.
 
 Resynchronization
 ~~~~~~~~~~~~~~~~~
@@ -284,8 +284,8 @@ All on ``clk``. A strobe is high for one cycle.
      - ``res_valid``, ``res_finger[5:0]``, ``res_number[4:0]``, ``res_y[23:0]`` (Q in 23:12), ``res_restart``, ``res_h_init[15:0]``
      - finger output strobe, 32 cycles after the job, one a cycle at most
    * - control, combiner
-     - ``member[47:0]``, ``member_number[8][4:0]``; ``settled_valid[7:0]``, ``settled_number[8][4:0]``, ``no_fingers[7:0]``; ``resync``
-     - member strobes of window ends, one number for each user; for each user the lowest ``last_n`` over its enabled fingers (valid only when all are set); users with no enabled finger
+     - ``member[47:0]``, ``member_next[47:0]``, ``member_number[8][4:0]``; ``settled_valid[7:0]``, ``settled_number[8][4:0]``, ``no_fingers[7:0]``; ``resync``
+     - member strobes of window ends for each user's ``member_number`` and the number after it; for each user the lowest ``last_n`` over its enabled fingers (valid only when all are set); users with no enabled finger
    * - channel estimator, combiner
      - ``token_valid``, ``token_finger[5:0]``, ``token_number[4:0]``, ``token_v[33:0]`` (Q in 33:17)
      - weighted output strobe

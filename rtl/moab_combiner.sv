@@ -6,6 +6,7 @@ module moab_combiner #(
   input  logic        rst_n,
   input  logic [3:0]  soft_shift_in,
   input  logic [47:0] member_in,
+  input  logic [47:0] member_next_in,     // members of member_number + 1
   input  logic [39:0] member_number_in,   // user u in 5u+4:5u
   input  logic [7:0]  settled_valid_in,
   input  logic [39:0] settled_number_in,  // user u in 5u+4:5u
@@ -32,7 +33,10 @@ module moab_combiner #(
   // registered here before they meet the accumulator and rounding logic. They are all delayed alike, and the
   // token of a window comes long after its member strobe.
   logic [47:0] member;
+  logic [47:0] member_next;
   logic [39:0] member_number;
+  logic [39:0] next_number;
+  logic [39:0] next_number_in;
   logic [7:0]  settled_valid;
   logic [39:0] settled_number;
   logic [7:0]  no_fingers;
@@ -42,19 +46,28 @@ module moab_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       member <= '0;
+      member_next <= '0;
       settled_valid <= '0;
       no_fingers <= '0;
       resync <= 1'b0;
     end else begin
       member <= member_in;
+      member_next <= member_next_in;
       settled_valid <= settled_valid_in;
       no_fingers <= no_fingers_in;
       resync <= resync_in;
     end
   end
 
+  always_comb begin
+    for (int u = 0; u < USERS; u++) begin
+      next_number_in[5*u +: 5] = member_number_in[5*u +: 5] + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     member_number <= member_number_in;
+    next_number <= next_number_in;
     settled_number <= settled_number_in;
     soft_shift <= soft_shift_in;
   end
@@ -147,51 +160,85 @@ module moab_combiner #(
   end
 
   // MEMBERSHIP
+  // One event can end windows n and n + 1 of a user, so a user has two
+  // member groups, member for member_number and member_next for the number
+  // after it. Each group finds its open accumulator or takes one that the
+  // other group does not hold.
   logic [USERS-1:0] member_any;
-  logic [SLOTS-1:0] member_hit;
-  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] hit_low;
+  logic [SLOTS-1:0] hit_high;
+  logic [SLOTS-1:0] allocate_low;
+  logic [SLOTS-1:0] allocate_high;
   logic [SLOTS-1:0] allocate;
   logic [SLOTS-1:0] evict;
 
+  // The number compares are made a cycle early against the incoming member
+  // numbers and registered, to keep them out of the allocation path.
+  logic [SLOTS-1:0] low_match;
+  logic [SLOTS-1:0] high_match;
+
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
-      logic found;
-      logic any_free;
-      logic chosen;
-      member_any[u] = |member[6*u +: 6];
-      found = 1'b0;
-      any_free = 1'b0;
+      logic                               any_low;
+      logic                               any_high;
+      logic                               found_low;
+      logic                               found_high;
+      logic [ACCUMULATORS-1:0]            user_open;
+      logic [ACCUMULATORS-1:0][4:0]       user_numbers;
+      logic [ACCUMULATORS-1:0]            first;
+      logic [ACCUMULATORS-1:0]            second;
+      logic [ACCUMULATORS-1:0][ACCUMULATORS-1:0] apart;
+      logic [ACCUMULATORS-1:0]            beside_low;
+      logic [ACCUMULATORS-1:0]            beside_high;
+      member_any[u] = |member[6*u +: 6] || |member_next[6*u +: 6];
+      any_low  = |member[6*u +: 6] && !resync;
+      any_high = |member_next[6*u +: 6] && !resync;
       for (int k = 0; k < ACCUMULATORS; k++) begin
-        member_hit[u*ACCUMULATORS+k] = member_any[u] && open[u*ACCUMULATORS+k] && number[u*ACCUMULATORS+k] == member_number[5*u +: 5];
-        found = found | member_hit[u*ACCUMULATORS+k];
-        any_free = any_free | !open[u*ACCUMULATORS+k];
+        user_open[k]    = open[u*ACCUMULATORS+k];
+        user_numbers[k] = number[u*ACCUMULATORS+k];
+        hit_low[u*ACCUMULATORS+k]  = any_low && open[u*ACCUMULATORS+k] && low_match[u*ACCUMULATORS+k];
+        hit_high[u*ACCUMULATORS+k] = any_high && open[u*ACCUMULATORS+k] && high_match[u*ACCUMULATORS+k];
+      end
+      found_low   = |hit_low[u*ACCUMULATORS +: ACCUMULATORS];
+      found_high  = |hit_high[u*ACCUMULATORS +: ACCUMULATORS];
+      first  = choose(user_open, user_numbers, '0);
+      second = choose(user_open, user_numbers, first);
+
+      // The choice beside a held accumulator is made for each one from the
+      // registers, and the hits only select it.
+      beside_low  = '0;
+      beside_high = '0;
+      for (int j = 0; j < ACCUMULATORS; j++) begin
+        apart[j]    = choose(user_open, user_numbers, ACCUMULATORS'(1) << j);
+        beside_low  = beside_low | (hit_low[u*ACCUMULATORS+j] ? apart[j] : '0);
+        beside_high = beside_high | (hit_high[u*ACCUMULATORS+j] ? apart[j] : '0);
       end
 
-      // Oldest by number, the first accumulator if the numbers are not ordered.
-      chosen = 1'b0;
       for (int k = 0; k < ACCUMULATORS; k++) begin
-        logic candidate;
-        candidate = 1'b1;
-        for (int j = 0; j < ACCUMULATORS; j++) begin
-          if (j != k && later(number[u*ACCUMULATORS+k], number[u*ACCUMULATORS+j])) begin
-            candidate = 1'b0;
-          end
+        allocate_low[u*ACCUMULATORS+k]  = any_low && !found_low && (beside_high[k] || (!found_high && first[k]));
+        allocate_high[u*ACCUMULATORS+k] = any_high && !found_high && (beside_low[k] || (!found_low && (any_low ? second[k] : first[k])));
+        allocate[u*ACCUMULATORS+k] = allocate_low[u*ACCUMULATORS+k] || allocate_high[u*ACCUMULATORS+k];
+        evict[u*ACCUMULATORS+k] = allocate[u*ACCUMULATORS+k] && open[u*ACCUMULATORS+k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_match <= '0;
+      high_match <= '0;
+    end else begin
+      for (int a = 0; a < SLOTS; a++) begin
+        if (allocate_low[a]) begin
+          low_match[a] <= member_number[5*(a/ACCUMULATORS) +: 5] == member_number_in[5*(a/ACCUMULATORS) +: 5];
+          high_match[a] <= member_number[5*(a/ACCUMULATORS) +: 5] == next_number_in[5*(a/ACCUMULATORS) +: 5];
+        end else if (allocate_high[a]) begin
+          low_match[a] <= next_number[5*(a/ACCUMULATORS) +: 5] == member_number_in[5*(a/ACCUMULATORS) +: 5];
+          high_match[a] <= next_number[5*(a/ACCUMULATORS) +: 5] == next_number_in[5*(a/ACCUMULATORS) +: 5];
+        end else begin
+          low_match[a] <= number[a] == member_number_in[5*(a/ACCUMULATORS) +: 5];
+          high_match[a] <= number[a] == next_number_in[5*(a/ACCUMULATORS) +: 5];
         end
-        oldest[u*ACCUMULATORS+k] = candidate && !chosen;
-        chosen = chosen | candidate;
-      end
-      if (!chosen) begin
-        oldest[u*ACCUMULATORS] = 1'b1;
-      end
-
-      // Lowest free accumulator, else the oldest.
-      chosen = 1'b0;
-      for (int k = 0; k < ACCUMULATORS; k++) begin
-        logic target;
-        target = any_free ? !open[u*ACCUMULATORS+k] && !chosen : oldest[u*ACCUMULATORS+k];
-        chosen = chosen | target;
-        allocate[u*ACCUMULATORS+k] = member_any[u] && !found && target;
-        evict[u*ACCUMULATORS+k] = member_any[u] && !found && target && open[u*ACCUMULATORS+k];
       end
     end
   end
@@ -292,14 +339,16 @@ module moab_combiner #(
           open[a] <= 1'b0;
         end else if (allocate[a]) begin
           open[a] <= 1'b1;
-          number[a] <= member_number[5*(a/ACCUMULATORS) +: 5];
-          owed[a] <= member[6*(a/ACCUMULATORS) +: 6];
+          number[a] <= allocate_low[a] ? member_number[5*(a/ACCUMULATORS) +: 5] : next_number[5*(a/ACCUMULATORS) +: 5];
+          owed[a] <= allocate_low[a] ? member[6*(a/ACCUMULATORS) +: 6] : member_next[6*(a/ACCUMULATORS) +: 6];
         end else begin
           if (grant[a]) begin
             open[a] <= 1'b0;
           end
-          if (token_match[a] || member_hit[a]) begin
-            owed[a] <= (owed[a] & ~(token_match[a] ? token_mask[6*(a/ACCUMULATORS) +: 6] : 6'd0)) | (member_hit[a] ? member[6*(a/ACCUMULATORS) +: 6] : 6'd0);
+          if (token_match[a] || hit_low[a] || hit_high[a]) begin
+            owed[a] <= (owed[a] & ~(token_match[a] ? token_mask[6*(a/ACCUMULATORS) +: 6] : 6'd0))
+                     | (hit_low[a] ? member[6*(a/ACCUMULATORS) +: 6] : 6'd0)
+                     | (hit_high[a] ? member_next[6*(a/ACCUMULATORS) +: 6] : 6'd0);
           end
         end
       end
@@ -454,6 +503,43 @@ module moab_combiner #(
     logic [4:0] difference;
     difference = a - b;
     later = difference != 5'd0 && difference < 5'd16;
+  endfunction
+
+  // Lowest free accumulator, else the oldest by number (the first if the
+  // numbers are not ordered), passing over those in exclude.
+  function automatic logic [ACCUMULATORS-1:0] choose(
+    input logic [ACCUMULATORS-1:0]      is_open,
+    input logic [ACCUMULATORS-1:0][4:0] numbers,
+    input logic [ACCUMULATORS-1:0]      exclude
+  );
+    logic [ACCUMULATORS-1:0] oldest;
+    logic                    any_free;
+    logic                    chosen;
+    any_free = |(~is_open & ~exclude);
+    oldest = '0;
+    chosen = 1'b0;
+    for (int k = 0; k < ACCUMULATORS; k++) begin
+      logic fits;
+      fits = !exclude[k];
+      for (int j = 0; j < ACCUMULATORS; j++) begin
+        if (j != k && !exclude[j] && later(numbers[k], numbers[j])) begin
+          fits = 1'b0;
+        end
+      end
+      oldest[k] = fits && !chosen;
+      chosen = chosen | fits;
+    end
+    for (int k = 0; k < ACCUMULATORS; k++) begin
+      if (!exclude[k] && !chosen) begin
+        oldest[k] = 1'b1;
+        chosen = 1'b1;
+      end
+    end
+    chosen = 1'b0;
+    for (int k = 0; k < ACCUMULATORS; k++) begin
+      choose[k] = any_free ? !is_open[k] && !exclude[k] && !chosen : oldest[k];
+      chosen = chosen | choose[k];
+    end
   endfunction
 
   function automatic logic [7:0] soft_value(input logic [18:0] value, input logic [3:0] shift);

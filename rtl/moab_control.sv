@@ -44,6 +44,7 @@ module moab_control #(
 
   // Combiner
   output logic [47:0] member,
+  output logic [47:0] member_next,      // members of member_number + 1
   output logic [39:0] member_number,    // user u in 5u+4:5u
   output logic [7:0]  settled_valid,
   output logic [39:0] settled_number,   // user u in 5u+4:5u
@@ -91,8 +92,11 @@ module moab_control #(
   assign addr_id      = core_addr == 8'h3b;
   assign code_user    = core_addr[2:0];
 
-  // A code write waits while the previous change of its user is pending.
-  assign core_done    = !(core_write && addr_code && code_waiting[code_user]);
+  // A code write waits while the previous change of its user is pending,
+  // and for a cycle while the user's last window ends are sorted.
+  logic [USERS-1:0] user_busy;
+
+  assign core_done    = !(core_write && addr_code && (code_waiting[code_user] || user_busy[code_user]));
   assign perform      = core_request && core_done;
   assign write_access = perform && core_write;
 
@@ -281,33 +285,57 @@ module moab_control #(
   assign overrun = |blocked;
 
   // USER EVENTS
-  // A user's fingers that end a window on one chip share its number while
-  // their delays obey the 31 half-chip rule, so the lowest one stands for all.
-  // A code change has reached every finger once any window two or more
-  // symbols past its switch ends, whether or not that window advances.
-  logic [USERS-1:0]      user_advance;
-  logic [USERS-1:0][4:0] user_number;
-  logic [USERS-1:0]      code_complete;
+  // The window ends of an event are sorted into symbols in the next cycle,
+  // from registers, to keep the sort off the window-end path. Under the delay
+  // rule an event ends at most two numbers of a user, n and n + 1, so the low
+  // two bits of each number against those of one of them tell them apart.
+  logic [FINGERS-1:0]    event_served;
+  logic [FINGERS-1:0]    event_advanced;
+  logic [USERS-1:0][4:0] user_low;
+  logic [USERS-1:0][4:0] user_high;
+  logic [FINGERS-1:0]    served_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_served   <= '0;
+      event_advanced <= '0;
+    end else begin
+      event_served   <= resync ? '0 : serve;
+      event_advanced <= resync ? '0 : advance;
+    end
+  end
 
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
-      logic [4:0] distance;
-      user_advance[u] = |advance[u * 6 +: 6];
-      user_number[u]  = 5'd0;
+      logic [4:0] reference;
+      logic [5:0] up;
+      logic [5:0] down;
+      user_busy[u] = |event_advanced[u * 6 +: 6];
+      reference    = 5'd0;
       for (int p = 5; p >= 0; p--) begin
-        if (hit[u * 6 + p]) begin
-          user_number[u] = number[u * 6 + p];
+        if (event_advanced[u * 6 + p]) begin
+          reference = last_number[u * 6 + p];
         end
       end
-      distance         = user_number[u] - code_switch[u];
-      code_complete[u] = |hit[u * 6 +: 6] && distance >= 5'd2 && !distance[4];
+      for (int p = 0; p < 6; p++) begin
+        logic [1:0] step;
+        step    = last_number[u * 6 + p][1:0] - reference[1:0];
+        up[p]   = event_advanced[u * 6 + p] && step == 2'd1;
+        down[p] = event_advanced[u * 6 + p] && step == 2'd3;
+      end
+      user_low[u]  = |down ? reference - 5'd1 : reference;
+      user_high[u] = |up ? reference + 5'd1 : reference;
+      for (int p = 0; p < 6; p++) begin
+        served_high[u * 6 + p] = event_served[u * 6 + p] && (|down ? !down[p] : up[p]);
+      end
     end
   end
 
   // TABLE APPLICATION
   // An entry is applied once its finger has no window waiting or being read.
   // A write event on the finger's antenna defers it by a cycle, so a window
-  // end and an application never meet.
+  // end and an application never meet. The sort of the user's window ends
+  // defers it too, so that an enable takes user_last after them.
   logic [FINGERS-1:0] reading;
   logic [FINGERS-1:0] apply;
   logic [FINGERS-1:0] enable_on;
@@ -318,7 +346,7 @@ module moab_control #(
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      apply[f]       = staged[f] && pending_count[f] == '0 && !reading[f] && !antenna_event[f];
+      apply[f]       = staged[f] && pending_count[f] == '0 && !reading[f] && !antenna_event[f] && !user_busy[f / 6];
       enable_on[f]   = apply[f] && table_enable[f] && !active_enable[f];
       enable_off[f]  = apply[f] && !table_enable[f] && active_enable[f];
       enable_next[f] = apply[f] ? table_enable[f] : active_enable[f];
@@ -590,6 +618,26 @@ module moab_control #(
   end
 
   // USERS AND CODES
+  // A change completes once user_last is two or more symbols past its switch
+  // and no window below the switch still waits for its lane, which above the
+  // nominal rate can take longer than two windows. Until then each job takes
+  // the code of its own number.
+  logic [FINGERS-1:0] stale;
+  logic [USERS-1:0]   code_reached;
+  logic [USERS-1:0]   code_complete;
+
+  always_comb begin
+    for (int f = 0; f < FINGERS; f++) begin
+      stale[f] = pending_count[f] != '0 && later(code_switch[f / 6], pending_head[f]);
+    end
+    for (int u = 0; u < USERS; u++) begin
+      logic [4:0] distance;
+      distance         = user_last[u] - code_switch[u];
+      code_reached[u]  = distance >= 5'd2 && !distance[4];
+      code_complete[u] = code_reached[u] && !(|stale[u * 6 +: 6]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       user_valid   <= '0;
@@ -602,9 +650,9 @@ module moab_control #(
       for (int u = 0; u < USERS; u++) begin
         if (resync || user_idle_next[u]) begin
           user_valid[u] <= 1'b0;
-        end else if (user_advance[u] && (!user_valid[u] || later(user_number[u], user_last[u]))) begin
+        end else if (user_busy[u] && (!user_valid[u] || later(user_high[u], user_last[u]))) begin
           user_valid[u] <= 1'b1;
-          user_last[u]  <= user_number[u];
+          user_last[u]  <= user_high[u];
         end
 
         // With no window ended since the last restart a code applies at once.
@@ -624,9 +672,15 @@ module moab_control #(
 
   // COMBINER OUTPUTS
   // Members leave a cycle ahead of the settled numbers that they affect.
+  // They are sorted a cycle after their event, so the settled numbers, the
+  // idle users and the resynchronization are registered twice.
   // The lowest number of a user is found by a tree over its finger pairs.
   logic [USERS-1:0]      settled_all;
   logic [USERS-1:0][4:0] settled_lowest;
+  logic [USERS-1:0]      settled_all_last;
+  logic [USERS-1:0][4:0] settled_lowest_last;
+  logic [USERS-1:0]      user_idle_last;
+  logic                  resync_last;
 
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
@@ -660,19 +714,29 @@ module moab_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      member          <= '0;
-      member_number   <= '0;
-      settled_valid   <= '0;
-      settled_number  <= '0;
-      no_fingers      <= '1;
-      combiner_resync <= 1'b0;
+      settled_all_last    <= '0;
+      settled_lowest_last <= '0;
+      user_idle_last      <= '1;
+      resync_last         <= 1'b0;
+      member              <= '0;
+      member_next         <= '0;
+      member_number       <= '0;
+      settled_valid       <= '0;
+      settled_number      <= '0;
+      no_fingers          <= '1;
+      combiner_resync     <= 1'b0;
     end else begin
-      member          <= serve;
-      member_number   <= user_number;
-      settled_valid   <= settled_all;
-      settled_number  <= settled_lowest;
-      no_fingers      <= user_idle;
-      combiner_resync <= resync;
+      settled_all_last    <= settled_all;
+      settled_lowest_last <= settled_lowest;
+      user_idle_last      <= user_idle;
+      resync_last         <= resync;
+      member              <= event_served & ~served_high;
+      member_next         <= served_high;
+      member_number       <= user_low;
+      settled_valid       <= settled_all_last;
+      settled_number      <= settled_lowest_last;
+      no_fingers          <= user_idle_last;
+      combiner_resync     <= resync_last;
     end
   end
 

@@ -139,6 +139,7 @@ module moab_mud #(
   logic [3:0]  y_shift;
   logic [3:0]  soft_shift;
   logic [47:0] member;
+  logic [47:0] member_next;
   logic [39:0] member_number;
   logic [7:0]  settled_valid;
   logic [39:0] settled_number;
@@ -181,6 +182,7 @@ module moab_mud #(
     .y_shift              (y_shift),
     .soft_shift           (soft_shift),
     .member               (member),
+    .member_next          (member_next),
     .member_number        (member_number),
     .settled_valid        (settled_valid),
     .settled_number       (settled_number),
@@ -280,6 +282,7 @@ module moab_mud #(
     .rst_n          (core_rst_n),
     .soft_shift_in     (soft_shift),
     .member_in         (member),
+    .member_next_in    (member_next),
     .member_number_in  (member_number),
     .settled_valid_in  (settled_valid),
     .settled_number_in (settled_number),

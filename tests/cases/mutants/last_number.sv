@@ -3,6 +3,7 @@ module last_number_check (
   input logic                 rst_n,
   input logic [47:0]          hit,
   input logic [47:0]          advance,
+  input logic [47:0]          event_advanced,
   input logic [47:0]          enable_on,
   input logic [47:0]          active_enable,
   input logic [47:0]          last_valid,
@@ -72,10 +73,11 @@ module last_number_check (
       assume (!rst_n);
   end
 
-  // SAME WINDOW ENDS AND SAME SETTLED NUMBER
+  // SAME WINDOW ENDS, SORTED NUMBERS AND SETTLED NUMBER
   always_comb begin
     if (rst_n) begin
       assert (advance_kept == advance[30]);
+      assert (!event_advanced[30] || kept == last_number[30]);
       assert (!settled_all[5] || lowest_kept == settled_lowest[5]);
     end
   end

@@ -177,7 +177,7 @@ A write event of antenna a and chip i ends window ``n = ((i - floor(d/2) - 15) m
 
 A window refused for want of room is lost to its finger alone. It does not become pending, and the finger is not a member of symbol n, so the symbol completes with the user's other members, or is never opened when the finger was its only one. A refusal drops no symbol, sets no gap flag and does not count in ``DROPPED``. The finger's next window is served as usual once the store has room, and its adapted part and estimate go on from its last served window. Which window is refused follows from the lane's order (Lanes and the frame). A window stays pending until its lane picks it, after every pending window ahead of it in round-robin order, and a window whose write event comes before the job strobe of its finger's pending window finds no room.
 
-The pending store holds one window at ``LANES`` = 4 and two at ``LANES`` = 3. While a finger has a pending window, or one being read from the sample store, its active entry (enable and delay) does not change. A finger table write is applied to the active entry in the first cycle in which the finger has neither. An enable is a write that sets ``ENABLE`` on a finger whose active entry is disabled. A write that keeps ``ENABLE`` set changes only the delay and ``H_INIT`` and restarts nothing. Applying an enable sets ``last_n = user_last`` (none if ``user_last`` is none) and leaves ``last_end`` none, so the finger joins from the first symbol that no other finger of the user has ended, and marks the finger to restart both its adapted part and its channel estimate on its next served window. Applying a disable clears ``last_n`` and ``last_end``. A window counts as being read from its job strobe to the last bank read, 9 cycles, and an application that meets a write event on the finger's antenna waits one cycle. A table write that lands while a window is still filling applies to that window, because the window has not ended. When the last enabled finger of a user is disabled, ``user_last`` is cleared.
+The pending store holds one window at ``LANES`` = 4 and two at ``LANES`` = 3. While a finger has a pending window, or one being read from the sample store, its active entry (enable and delay) does not change. A finger table write is applied to the active entry in the first cycle in which the finger has neither. An enable is a write that sets ``ENABLE`` on a finger whose active entry is disabled. A write that keeps ``ENABLE`` set changes only the delay and ``H_INIT`` and restarts nothing. Applying an enable sets ``last_n = user_last`` (none if ``user_last`` is none) and leaves ``last_end`` none, so the finger joins from the first symbol that no other finger of the user has ended, and marks the finger to restart both its adapted part and its channel estimate on its next served window. Applying a disable clears ``last_n`` and ``last_end``. A window counts as being read from its job strobe to the last bank read, 9 cycles, and an application that meets a write event on the finger's antenna, or the cycle after a window end of the finger's user, waits one cycle, so that an enable sees ``user_last`` after that window end. A table write that lands while a window is still filling applies to that window, because the window has not ended. When the last enabled finger of a user is disabled, ``user_last`` is cleared.
 
 Lanes and the frame
 ~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ Finger f belongs to lane ``f mod LANES`` at slot ``f / LANES``, so a lane holds 
 Code changes
 ~~~~~~~~~~~~
 
-Each user has a current code and, while a change waits, a next code with its first symbol ``n_new``. A code write with ``user_last`` set stores the next code with ``n_new = user_last + 1``. Windows with that number have not ended for any finger of the user, so no lane has started them. With ``user_last`` none, the write replaces the current code at once.
+Each user has a current code and, while a change waits, a next code with its first symbol ``n_new``. A code write with ``user_last`` set stores the next code with ``n_new = user_last + 1``. A code write that meets the cycle after a window end of its user is held for that cycle, so that it sees ``user_last`` after that window end. Windows with that number have not ended for any finger of the user, so no lane has started them. With ``user_last`` none, the write replaces the current code at once.
 
 A job takes the next code if a change waits and ``later(n, n_new)`` or ``n = n_new``, else the current code. Every finger carries a mark that is set on each of its user's code writes. A job that takes the newest written code clears the mark, and restarts the adapted part if the mark was set.
 

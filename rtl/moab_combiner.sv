@@ -132,6 +132,7 @@ module moab_combiner #(
   // cycle in which its accumulator is given to a new symbol compared the old
   // number, so its add is dropped and the result discarded.
   logic [SLOTS-1:0] add_slot;
+  logic [SLOTS-1:0] allocate;
   logic [18:0]      add_base_i;
   logic [18:0]      add_base_q;
   logic [33:0]      add_v;
@@ -169,7 +170,6 @@ module moab_combiner #(
   logic [SLOTS-1:0] hit_high;
   logic [SLOTS-1:0] allocate_low;
   logic [SLOTS-1:0] allocate_high;
-  logic [SLOTS-1:0] allocate;
   logic [SLOTS-1:0] evict;
 
   // The number compares are made a cycle early against the incoming member

@@ -40,6 +40,7 @@ STATUS_RUNNING = 1 << 8
 WORD_SPACING = 10
 REGISTER_ACCESS_CYCLES = 10
 CFG_CLK_CYCLES_X10 = 28
+HELD_RELEASE_CYCLES = 8            # cfg_clk cycles, rst_n rising to reg_req falling
 # A window is read from the sample store at most 440 cycles after it ends (584 at
 # LANES = 3) at the nominal rate, and its soft word reaches the FIFO well inside 800 cycles. The model
 # uses these bounds only to decide which symbols a resynchronization, a core reset
@@ -179,9 +180,9 @@ def read_entry(addr, data, dropped_check=False):
     return (KIND_READ << 60) | (int(dropped_check) << 40) | ((addr & 0xFF) << 32) | (data & 0xFFFFFFFF)
 
 
-def reset_entry(cycles, first_cycle=False, access=False, after_request_ns=0):
-    return (KIND_RESET << 60) | ((after_request_ns & 0xFF) << 20) | (int(after_request_ns > 0) << 18) | \
-        (int(access) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
+def reset_entry(cycles, first_cycle=False, access=False, after_request_ns=0, held=False):
+    return (KIND_RESET << 60) | ((after_request_ns & 0xFF) << 20) | (int(held) << 19) | \
+        (int(after_request_ns > 0) << 18) | (int(access) << 17) | (int(first_cycle) << 16) | (cycles & 0xFFFF)
 
 
 def cfg_reset_entry(cycles, first_cycle=False, during_write=False, during_read=False):
@@ -559,9 +560,13 @@ class Model:
             self.exact_since = self.time
             self.check_read(entry)
         elif kind == KIND_RESET:
+            if entry >> 19 & 1:
+                self.check_held(entry)
             self.core_reset()
             self.access_in_reset = bool(entry >> 17 & 3)
             self.time += entry & 0xFFFF
+            if entry >> 19 & 1:
+                self.time += HELD_RELEASE_CYCLES * CFG_CLK_CYCLES_X10 // 10
             self.release = self.time if entry >> 16 & 1 else None
             if self.release is None:
                 self.time += 2
@@ -1005,6 +1010,16 @@ class Model:
         # The write may or may not have been performed, so the entry is unknown
         # until it is written again. A disabled entry does not act on anything.
         self.finger_unknown[addr] = True
+
+    # The held access was performed before the reset and is not performed
+    # again, so the reset clears what a held write set.
+    def check_held(self, entry):
+        previous = getattr(self, "last_entry", 0)
+        if entry >> 17 & 3:
+            raise ModelError(f"entry {self.index}: a held access and bit 17 or 18 in one core reset")
+        if previous >> 60 not in (KIND_WRITE, KIND_READ) or previous >> 40 & 1 or \
+                ADDR_CODE <= (previous >> 32 & 0xFF) < ADDR_CONTROL and previous >> 60 == KIND_WRITE:
+            raise ModelError(f"entry {self.index}: a core reset with bit 19 needs a plain read or write before it")
 
     def register_value(self, addr):
         if addr < FINGERS:

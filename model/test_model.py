@@ -157,6 +157,31 @@ def test_lane_is_lost_on_an_unknown_delay():
     assert lane.room(30, 1500) is None
 
 
+# CORE RESET UNDER A HELD ACCESS
+def raises_model_error(entries):
+    model = mm.Model(4)
+    try:
+        for entry in entries:
+            model.step(entry)
+    except mm.ModelError:
+        return True
+    return False
+
+
+def test_held_write_is_not_performed_again():
+    write = mm.write_entry(47, 0x0ACE_0011)
+    reset = mm.reset_entry(20, held=True)
+    assert not raises_model_error([write, reset, mm.read_entry(47, 0)])
+    assert raises_model_error([write, reset, mm.read_entry(47, 0x0ACE_0011)])
+
+
+def test_held_reset_needs_a_plain_access_before_it():
+    reset = mm.reset_entry(20, held=True)
+    assert raises_model_error([mm.wait_entry(100), reset])
+    assert raises_model_error([mm.write_entry(mm.ADDR_CODE, 0x1234), reset])
+    assert raises_model_error([mm.read_entry(0, 0), mm.reset_entry(20, access=True, held=True)])
+
+
 def main():
     tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

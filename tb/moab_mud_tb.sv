@@ -13,6 +13,7 @@ module moab_mud_tb;
   localparam int ACK_TIMEOUT = 2000;          // cfg_clk cycles
   localparam int READ_RESET_CYCLES = 3;      // cfg_clk cycles into a read for a reset with bit 18
   localparam int ACCESS_RESET_IDLE = 6;      // cfg_clk cycles of idle port before a core reset with bit 18
+  localparam int HELD_RELEASE_CYCLES = 8;    // cfg_clk cycles, rst_n rising to reg_req falling for bit 19
   localparam int ERROR_LIMIT = 10;
   localparam int CFG_PERIOD_PS = 20000;
   localparam real CFG_PERIOD_NS = CFG_PERIOD_PS / 1000.0;
@@ -303,6 +304,16 @@ module moab_mud_tb;
       play_reset_in_access(index);
       return;
     end
+
+    // With bit 19 the previous entry's access holds reg_req, and rst_n falls
+    // at the next clk drive point after that access has seen reg_ack high.
+    // A probe of u_reg_cdc in the RTL simulation, which is not kept, showed
+    // this about 13 ns after reg_ack rises, with the request to the core up.
+    if (entry[19]) begin
+      if (!hold_request)
+        fail($sformatf("entry %0d: core reset under a held access needs a read or write before it", index));
+      wait (held_acknowledged || !access_busy);
+    end
     clk_align();
     rst_n = 1'b0;
     core_reset_index = index;
@@ -328,6 +339,13 @@ module moab_mud_tb;
     repeat (cycles)
       clk_step();
     rst_n = 1'b1;
+    if (entry[19]) begin
+      repeat (HELD_RELEASE_CYCLES)
+        cfg_step();
+      hold_request = 1'b0;
+      while (access_busy)
+        @(negedge cfg_clk);
+    end
     if (!entry[16])
       repeat (2)
         clk_step();
@@ -393,6 +411,8 @@ module moab_mud_tb;
   bit access_busy = 1'b0;          // an access task is running
   bit access_open = 1'b0;          // request up, acknowledge not yet seen
   bit read_open = 1'b0;            // a read whose acknowledge has not risen
+  bit hold_request = 1'b0;         // keep reg_req high after reg_ack until cleared
+  bit held_acknowledged = 1'b0;    // the held access has seen reg_ack
   logic [31:0] read_held = '0;     // reg_rdata between reads
   int cfg_reset_count = 0;
   int core_reset_count = 0;
@@ -470,6 +490,15 @@ module moab_mud_tb;
       name = {name, " against the skipped symbols"};
     if (!write && reg_rdata !== read_value)
       fail($sformatf("%s: reg_rdata 0x%08h, expected 0x%08h", name, reg_rdata, read_value));
+    held_acknowledged = hold_request;
+    while (hold_request) begin
+      @(negedge cfg_clk);
+      if (!write && reg_rdata !== first_read) begin
+        fail($sformatf("%s: reg_rdata changed to 0x%08h while reg_req was held", name, reg_rdata));
+        first_read = reg_rdata;
+      end
+    end
+    held_acknowledged = 1'b0;
     cfg_step();
     reg_req = 1'b0;
     waited = 0;
@@ -493,12 +522,14 @@ module moab_mud_tb;
   task automatic play_register(input int index);
     logic [63:0] entry = stimulus[index];
     logic [63:0] next_entry = stimulus[index + 1];
+    bit hold = entry[63:60] inside {4'd2, 4'd3} && next_entry[63:60] == 4'd4 && next_entry[19];
     bit detach = entry[63:60] == 4'd8 || (entry[63:60] == 4'd2 && next_entry[63:60] == 4'd5 && next_entry[17])
-                 || (entry[63:60] == 4'd3 && next_entry[63:60] == 4'd5 && next_entry[18]);
+                 || (entry[63:60] == 4'd3 && next_entry[63:60] == 4'd5 && next_entry[18]) || hold;
 
     while (access_busy)
       @(negedge cfg_clk);
     access_busy = 1'b1;
+    hold_request = hold;
     if (detach)
       fork
         register_access(index);

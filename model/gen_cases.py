@@ -126,8 +126,8 @@ class Run:
     def quiet(self):
         self.add(mm.wait_entry(QUIET))
 
-    def reset(self, cycles=20, first_cycle=True, access=False):
-        self.add(mm.reset_entry(cycles, first_cycle, access))
+    def reset(self, cycles=20, first_cycle=True, access=False, held=False):
+        self.add(mm.reset_entry(cycles, first_cycle, access, held=held))
         self.start_chip = None
         self.block_started = False
         self.streaming = False
@@ -351,6 +351,7 @@ def core_reset(lanes):
     run.read(mm.ADDR_STATUS)
     run.until_clear()
     reset_in_access(run)
+    held_across_reset(run)
     run.end()
     return run
 
@@ -369,6 +370,20 @@ def reset_in_access(run):
         run.reset_in_access(20, after_ns)
         run.write(spare, value, settle=False)
         run.read(spare, settle=False)
+
+
+# rst_n falls just after reg_ack rises, while the request to the core may
+# still be up, and the master lowers reg_req only after the reset. The write
+# must not land again, and the read keeps its data on reg_rdata.
+def held_across_reset(run):
+    spare = 47
+    run.write(spare, 0x0ACE_0011, settle=False)
+    run.reset(20, first_cycle=False, held=True)
+    run.read(spare, settle=False)
+    run.write(spare, 0x4B1D_0093, settle=False)
+    run.read(spare, settle=False)
+    run.reset(20, first_cycle=False, held=True)
+    run.read(spare, settle=False)
 
 
 def cfg_reset(lanes):

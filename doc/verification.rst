@@ -16,7 +16,7 @@ Runs
      - 48 fingers, 8 users, 3.84 Mcps, ``soft_ready`` high; prints ``FIGURE soft_symbols_per_kcycle`` and the longest window-to-soft-word latency, and fails on any drop, gap flag or error flag
      - throughput, activity for power
    * - ``core_reset``
-     - ``rst_n`` pulsed in mid-traffic, with a sample word, a write or a read in the first cycle after it ends, a read raised halfway through a reset that must return the reset value, and reads and writes that the core has served when ``rst_n`` falls, 50 ns or 25 ns after their request is taken, which must be served again after the reset
+     - ``rst_n`` pulsed in mid-traffic, with a sample word, a write or a read in the first cycle after it ends, a read raised halfway through a reset that must return the reset value, and reads and writes that the core has served when ``rst_n`` falls, 50 ns or 25 ns after their request is taken, which must be served again after the reset, and a write and a read acknowledged before ``rst_n`` falls with ``reg_req`` held until after the reset, which must not be served again and must keep ``reg_ack`` high and the read data on ``reg_rdata``
      - core reset alone, register port across it
    * - ``cfg_reset``
      - ``cfg_rst_n`` pulsed in mid-traffic, during an open register write, and three ``cfg_clk`` cycles into a read, when the core has served the read and its done flag is high but ``reg_ack`` has not risen, with a read or a write in the first cycle after it ends; soft words must go on unchanged
@@ -76,7 +76,7 @@ Each run has two files in tests/cases/RUN/, read by ``$readmemh``. The first lin
      - bits 39:32 address, bits 31:0 expected data, bit 40 set to check the ``DROPPED`` counter against the testbench's own count of skipped symbols instead of bits 31:0
    * - 4
      - core reset
-     - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises; bit 17 set if the next entry, a read or write, is raised while ``rst_n`` is low; bit 18 set if the next entry, a read or write, is raised before the reset and ``rst_n`` falls bits 27:20 ns after the ``cfg_clk`` edge that takes its request
+     - bits 15:0 cycles with ``rst_n`` low; bit 16 set if the next entry starts in the first cycle after ``rst_n`` rises; bit 17 set if the next entry, a read or write, is raised while ``rst_n`` is low; bit 18 set if the next entry, a read or write, is raised before the reset and ``rst_n`` falls bits 27:20 ns after the ``cfg_clk`` edge that takes its request; bit 19 set if the previous entry, a plain read or write, holds ``reg_req`` after ``reg_ack`` rises, ``rst_n`` falls 1 ns after the first ``clk`` edge that follows the sampling of ``reg_ack`` high, and ``reg_req`` falls 8 ``cfg_clk`` cycles after ``rst_n`` rises
    * - 5
      - register port reset
      - bits 15:0 ``cfg_clk`` cycles with ``cfg_rst_n`` low; bit 16 as for kind 4; bit 17 set if the reset is asserted while the previous entry's register write is still open (``reg_req`` high, before ``reg_ack``); bit 18 set if it is asserted three ``cfg_clk`` cycles into the previous entry's read, before ``reg_ack`` (the bench fails the entry if the read has ended by then). That the core's done flag is high at that point was seen once with a probe of ``u_reg_cdc.done`` in the RTL simulation, which is not kept, because the bench also runs on the gate netlist.

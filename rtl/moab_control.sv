@@ -305,12 +305,23 @@ module moab_control #(
     end
   end
 
+  // Kept as a register of its own, since it holds code writes and its
+  // reduction would otherwise sit in front of every register write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      user_busy <= '0;
+    end else begin
+      for (int u = 0; u < USERS; u++) begin
+        user_busy[u] <= !resync && |advance[u * 6 +: 6];
+      end
+    end
+  end
+
   always_comb begin
     for (int u = 0; u < USERS; u++) begin
       logic [4:0] reference;
       logic [5:0] up;
       logic [5:0] down;
-      user_busy[u] = |event_advanced[u * 6 +: 6];
       reference    = 5'd0;
       for (int p = 5; p >= 0; p--) begin
         if (event_advanced[u * 6 + p]) begin

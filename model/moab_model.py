@@ -56,7 +56,7 @@ SLOT_CYCLES = 36
 EVENT_MARGIN = 3
 EVENT_SPREAD = 10
 RESULT_CYCLES = 80                 # job strobe to the combiner, with margin
-LANE_STATES_MAX = 256
+LANE_STATES_MAX = 1024
 
 
 class ModelError(Exception):
@@ -299,8 +299,9 @@ class LaneSchedule:
     def idle(self):
         return self.known and all(not state[2] for state in self.states)
 
-    def unknown_delay(self):
-        """An entry of unknown length: only an idle lane keeps its schedules."""
+    def unknown_delay(self, time):
+        """An entry of unknown length: only a lane that is idle at its start keeps its schedules."""
+        self.advance(time)
         if not self.known:
             return
         if not self.idle():
@@ -542,7 +543,7 @@ class Model:
             self.access_in_reset = False
         if kind in (KIND_WRITE, KIND_READ, KIND_WRITE_NOWAIT, KIND_CFG_RESET):
             for lane in self.lane_schedules:
-                lane.unknown_delay()
+                lane.unknown_delay(self.time)
         if kind == KIND_SAMPLE:
             self.sample(entry)
         elif kind == KIND_WRITE:
@@ -879,11 +880,15 @@ class Model:
         accumulator.members.append((number, self.index, self.time))
 
     # A symbol leaves the model when its windows end, but its accumulator stays
-    # open in the block until the results are in. If a new symbol could then
+    # open in the block until the results are in, and a complete symbol stays
+    # open behind an older one that still waits. If a new symbol could then
     # find every accumulator open, the oldest may be closed as dropped.
     def check_in_flight(self, user):
-        user.in_flight = [(entry, members) for entry, members in user.in_flight
-                          if any(self.may_wait(*member) for member in members)]
+        kept = []
+        for entry, members in user.in_flight:
+            if kept or any(self.may_wait(*member) for member in members):
+                kept.append((entry, members))
+        user.in_flight = kept
         if user.in_flight and len(user.accumulators) + len(user.in_flight) >= self.accumulators:
             for entry, _ in user.in_flight:
                 self.make_droppable(entry)

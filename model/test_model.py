@@ -129,6 +129,54 @@ def test_stream_gives_one_word_per_symbol():
     assert not any(entry.gap for entry in model.expected)
 
 
+def stream(model, chips, idle=17):
+    for chip in range(chips):
+        for antenna in range(2):
+            word = mm.pack_word((chip % 7, 3), (-chip % 5, -2), antenna, chip & 1, slot_start=chip == 0)
+            model.step(mm.sample_entry(word, idle))
+
+
+def test_fingers_31_half_chips_apart_keep_their_numbers():
+    # Delays 232 and 201 end windows n and n + 1 on one chip, and each finger
+    # joins the symbol of its own window.
+    model = mm.Model()
+    model.step(mm.write_entry(0, 1 << 15 | 20 << 16 | 232))
+    model.step(mm.write_entry(1, 1 << 15 | 20 << 16 | 201))
+    members = []
+    member = model.member
+
+    def record(number, window):
+        members.append((model.index, number, window))
+        member(number, window)
+
+    model.member = record
+    stream(model, 16 * 12)
+    model.step(mm.end_entry(3000))
+    events = {}
+    for index, number, window in members:
+        events.setdefault(index, {})[number] = window
+    shared = [windows for windows in events.values() if len(windows) == 2]
+    assert len(shared) >= 8
+    assert all(windows[1] == (windows[0] + 1) % 32 for windows in shared)
+    numbers = [entry.number for entry in model.expected]
+    assert len(numbers) >= 9
+    assert all((b - a) % 16 == 1 for a, b in zip(numbers, numbers[1:]))
+    assert not any(entry.gap for entry in model.expected)
+
+
+# COMBINER
+def test_symbol_behind_a_waiting_one_stays_in_flight():
+    # Symbol 12 waits for finger 8, and symbol 13 is complete but leaves only
+    # after 12. A new symbol then finds both accumulators open in the block.
+    model = mm.Model()
+    user = model.users[1]
+    entries = [mm.Expected(1, number, (0, 0), False, 0, 0) for number in (12, 13)]
+    user.in_flight = [(entries[0], [(8, 1, 0)]), (entries[1], [(9, 2, 0)])]
+    model.may_wait = lambda number, event, time: number == 8
+    model.check_in_flight(user)
+    assert [entry.droppable for entry in entries] == [True, True]
+
+
 # LANE SCHEDULE
 def crowded_lane(spacing):
     lane = mm.LaneSchedule(4, 2)
@@ -152,9 +200,17 @@ def test_lane_serves_when_every_window_is_read():
 
 def test_lane_is_lost_on_an_unknown_delay():
     lane, _ = crowded_lane(100)
-    lane.unknown_delay()
+    lane.unknown_delay(1100)
     assert not lane.known
     assert lane.room(30, 1500) is None
+
+
+def test_lane_read_before_an_access_is_kept():
+    # the six windows are read by cycle 1000 + 13 + 6 * 36 in every schedule
+    lane, _ = crowded_lane(100)
+    lane.unknown_delay(1300)
+    assert lane.known
+    assert lane.room(30, 1500) is True
 
 
 def main():

@@ -117,7 +117,7 @@ Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. 
 Checking rules
 ~~~~~~~~~~~~~~
 
-For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A register read with bit 40 compares ``DROPPED`` with the count so far. A core reset clears the gap flags and ``DROPPED``, so only skips of symbols whose window index lies after the last core reset or ``DROPPED`` write count toward such a read, and a run uses bit 40 only when no symbol has been closed by a resynchronization since then.
+For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A word whose number belongs to one of the user's next eight entries, past an entry that must arrive, reports that entry as missing, and the check goes on from the word's entry. Any other word that matches no entry is reported as unexpected, and the entry stays. The testbench prints at most four soft word errors for one user, and at the end one report for each user whose symbols never arrived, naming the first six. A register read with bit 40 compares ``DROPPED`` with the count so far. A core reset clears the gap flags and ``DROPPED``, so only skips of symbols whose window index lies after the last core reset or ``DROPPED`` write count toward such a read, and a run uses bit 40 only when no symbol has been closed by a resynchronization since then.
 
 The throughput figure counts each user's soft words over whole periods of 1750 cycles, starting half a symbol (292 cycles) before the user's first soft word, and the number of periods is the count of whole periods between the user's first and last soft words. Without the half-symbol offset a period boundary falls on a word, and the count depends on the latency jitter.
 

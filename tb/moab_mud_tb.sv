@@ -13,6 +13,9 @@ module moab_mud_tb;
   localparam int ACK_TIMEOUT = 2000;          // cfg_clk cycles
   localparam int READ_RESET_CYCLES = 3;      // cfg_clk cycles into a read for a reset with bit 18
   localparam int ERROR_LIMIT = 10;
+  localparam int USER_ERROR_LIMIT = 4;        // soft word errors printed for one user
+  localparam int LOOKAHEAD = 8;               // entries searched past a missing symbol
+  localparam int LIST_LIMIT = 6;              // missing symbols named in the end report
   localparam int CFG_PERIOD_PS = 20000;
   localparam real CFG_PERIOD_NS = CFG_PERIOD_PS / 1000.0;
   localparam real CFG_PHASE_NS = 3.3;         // no edge meets a clk edge at 7.14 ns
@@ -116,6 +119,7 @@ module moab_mud_tb;
   int unsigned accept_cycles [USERS][$];
 
   int words_checked = 0;
+  int user_errors [USERS];
   int skipped = 0;
   int droppable_remaining = 0;
   int gap_words = 0;
@@ -521,6 +525,29 @@ module moab_mud_tb;
   endtask
 
   // SOFT WORD CHECKER
+  // Errors of one user beyond a few are counted but not printed, so that the
+  // messages of the other users are not crowded out by one user's run of them.
+  task automatic fail_user(input int user, input string message);
+    user_errors[user]++;
+    if (user_errors[user] <= USER_ERROR_LIMIT)
+      fail(message);
+    else if (!finished)
+      errors++;
+  endtask
+
+  // Position of the next entry of the user with the given symbol number,
+  // within LOOKAHEAD entries of the current one, or -1.
+  function automatic int find_symbol(input int user, input logic [3:0] symbol);
+    int last = position[user] + LOOKAHEAD;
+
+    if (last >= user_entries[user].size())
+      last = user_entries[user].size() - 1;
+    for (int index = position[user] + 1; index <= last; index++)
+      if (expected[user_entries[user][index]][22:19] == symbol)
+        return index;
+    return -1;
+  endfunction
+
   task automatic check_word(input logic [23:0] word, input int unsigned accept_cycle);
     int user = int'(word[18:16]);
     logic [3:0] symbol = word[22:19];
@@ -531,18 +558,28 @@ module moab_mud_tb;
 
     forever begin
       if (position[user] >= user_entries[user].size()) begin
-        fail($sformatf("user %0d: unexpected soft word 0x%06h (symbol %0d), no entry left",
-                       user, word, symbol));
+        fail_user(user, $sformatf("user %0d: unexpected soft word 0x%06h (symbol %0d), no entry left",
+                                  user, word, symbol));
         return;
       end
       entry_index = user_entries[user][position[user]];
       entry = expected[entry_index];
       if (entry[22:19] == symbol)
         break;
+
+      // A symbol that must arrive is reported missing when the word belongs
+      // to a later entry, and the check goes on from that entry. Otherwise
+      // the word is reported and the entry stays.
       if (!entry[32]) begin
-        fail($sformatf("user %0d: soft word 0x%06h has symbol %0d, expected entry %0d (0x%06h, symbol %0d) is not droppable",
-                       user, word, symbol, entry_index, entry[23:0], entry[22:19]));
-        return;
+        if (find_symbol(user, symbol) < 0) begin
+          fail_user(user, $sformatf("user %0d: unexpected soft word 0x%06h (symbol %0d), expected symbol %0d (entry %0d, 0x%06h)",
+                                    user, word, symbol, entry[22:19], entry_index, entry[23:0]));
+          return;
+        end
+        fail_user(user, $sformatf("user %0d symbol %0d: missing (entry %0d, 0x%06h), the next word has symbol %0d",
+                                  user, entry[22:19], entry_index, entry[23:0], symbol));
+        position[user]++;
+        continue;
       end
 
       // A core reset clears the gap flags and the counter, so a symbol lost
@@ -560,12 +597,12 @@ module moab_mud_tb;
     position[user]++;
     words_checked++;
     if (word[15:0] !== entry[15:0])
-      fail($sformatf("user %0d symbol %0d: soft I %0d Q %0d, expected I %0d Q %0d (entry %0d)",
-                     user, symbol, $signed(word[7:0]), $signed(word[15:8]),
-                     $signed(entry[7:0]), $signed(entry[15:8]), entry_index));
+      fail_user(user, $sformatf("user %0d symbol %0d: soft I %0d Q %0d, expected I %0d Q %0d (entry %0d)",
+                                user, symbol, $signed(word[7:0]), $signed(word[15:8]),
+                                $signed(entry[7:0]), $signed(entry[15:8]), entry_index));
     if (word[23] != (entry[23] || gap_required))
-      fail($sformatf("user %0d symbol %0d: gap flag %0d, expected %0d (entry %0d)",
-                     user, symbol, word[23], entry[23] || gap_required, entry_index));
+      fail_user(user, $sformatf("user %0d symbol %0d: gap flag %0d, expected %0d (entry %0d)",
+                                user, symbol, word[23], entry[23] || gap_required, entry_index));
     if (word[23]) begin
       gap_words++;
       if (workload)
@@ -713,6 +750,8 @@ module moab_mud_tb;
   task automatic play_end(input int index);
     logic [63:0] entry;
     int entry_index;
+    int missing;
+    string missing_list;
 
     while (access_busy)
       clk_step();
@@ -720,7 +759,10 @@ module moab_mud_tb;
     repeat (stimulus[index][31:0])
       clk_step();
 
+    // One report for each user, naming its first missing symbols.
     for (int user = 0; user < USERS; user++) begin
+      missing = 0;
+      missing_list = "";
       while (position[user] < user_entries[user].size()) begin
         entry_index = user_entries[user][position[user]];
         entry = expected[entry_index];
@@ -729,11 +771,18 @@ module moab_mud_tb;
           if (workload)
             fail($sformatf("user %0d: symbol of entry %0d dropped in the workload", user, entry_index));
         end else begin
-          fail($sformatf("user %0d: entry %0d (0x%06h, symbol %0d) never arrived",
-                         user, entry_index, entry[23:0], entry[22:19]));
+          missing++;
+          if (missing <= LIST_LIMIT)
+            missing_list = {missing_list, $sformatf(" %0d (entry %0d)", entry[22:19], entry_index)};
         end
         position[user]++;
       end
+      if (missing > LIST_LIMIT)
+        missing_list = {missing_list, " ..."};
+      if (missing != 0)
+        fail($sformatf("user %0d: %0d symbols never arrived, symbols%s", user, missing, missing_list));
+      if (user_errors[user] > USER_ERROR_LIMIT)
+        $display("user %0d: %0d soft word errors in all, %0d shown", user, user_errors[user], USER_ERROR_LIMIT);
     end
     $display("soft words with the gap flag %0d, longest latency %0d cycles", gap_words, latency_max);
     if (workload)
@@ -751,8 +800,10 @@ module moab_mud_tb;
       finish_run();
     end
     workload = test_name == "workload";
-    foreach (position[user])
+    foreach (position[user]) begin
       position[user] = 0;
+      user_errors[user] = 0;
+    end
 
     load_vectors();
     if (errors != 0)

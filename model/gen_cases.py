@@ -204,6 +204,15 @@ class Run:
     def end(self):
         self.add(mm.end_entry(DRAIN))
 
+    def restart(self, seed, paths, codes):
+        """Core reset after a quiet stream, then a new front end from a slot start."""
+        self.quiet()
+        self.reset(20, first_cycle=False)
+        self.frontend = FrontEnd(seed, paths, codes)
+        self.frontend.chip = SLOT_CHIPS * 3
+        self.next_antenna = 0
+        self.last_sent = None
+
     # CONFIGURATION
     def configure(self, control, codes, fingers):
         self.control = control
@@ -242,6 +251,15 @@ def random_paths(rng, bases, magnitude, spread=31):
                                 cmath.rect(magnitude * rng.uniform(0.6, 1.2), rng.uniform(0, 2 * math.pi)))
                                for offset in offsets])
         paths.append(user_paths)
+    return paths
+
+
+def moved_paths(paths, delays):
+    """Copy of the paths with the delays of the given fingers replaced."""
+    paths = [[list(antenna) for antenna in user] for user in paths]
+    for number, delay in delays.items():
+        user, antenna, path = number // 6, (number // 3) % 2, number % 3
+        paths[user][antenna][path] = (delay, paths[user][antenna][path][1])
     return paths
 
 
@@ -720,6 +738,18 @@ def same_chip(lanes):
     run.control = control_word()
     run.configure(run.control, run.frontend.codes_initial(), all_fingers(run))
     run.chips(400)
+    run.read(mm.ADDR_STATUS)
+    run.read(mm.ADDR_DROPPED)
+
+    # Delays 232 and 201 are 31 half-chips apart, the widest legal spread, and
+    # their windows end 16 chips apart. On the chip where the finger at 232
+    # ends window n, the finger at 201 ends window n + 1. User 0 has the later
+    # delay on its lower finger and user 1 on its higher one.
+    paths = moved_paths(paths, {0: 232, 1: 201, 6: 201, 7: 232})
+    run.restart(1112, paths, run.frontend.codes_initial())
+    fingers = all_fingers(run, enabled={0, 1, 6, 7})
+    run.configure(run.control, run.frontend.codes_initial(), fingers)
+    run.chips(16 * 24)
     run.read(mm.ADDR_STATUS)
     run.read(mm.ADDR_DROPPED)
     run.end()

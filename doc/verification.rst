@@ -34,8 +34,8 @@ Runs
      - delay changes of 2 and 30 half-chips in mid-stream
      - window ownership, no symbol served twice
    * - ``code_change``
-     - code writes in mid-stream with fingers 15 chips apart, and a second write while the first waits
-     - code switch symbol, restart
+     - code writes in mid-stream with fingers 15 chips apart, and a second write while the first waits; then, after a core reset, a write with the switch at 13 while window 12 of the later finger waits behind ten windows of lane 0 and the stream runs at one chip every 10 cycles, so that the change completes before the lane reads that window
+     - code switch symbol, restart, a waiting window below the switch
    * - ``saturation``
      - full-scale samples, weights driven to the rail, every step size
      - saturation and rounding corners

@@ -627,6 +627,43 @@ def code_change(lanes):
         follow(user, code)
     run.chips(120)
     run.read(mm.ADDR_STATUS)
+
+    # A window below the switch number still waits when the change completes.
+    # Finger A (8, lane 0) ends its windows 15 chips after finger B (9, alone
+    # in lane 1). The write lands after B's window 12, so the switch number is
+    # 13. A's window 12 ends with ten windows of lane 0 that come before it in
+    # slot order, and from there the stream runs at one chip every 10 cycles,
+    # so B's window 15 completes the change before the lane reads A's window.
+    # Each crowd window is read in slot order, and the next one of its finger
+    # ends well clear of that read in every frame phase, so the model settles
+    # which windows are refused. BETA 0 makes each estimate the last target,
+    # so a window taken with the wrong code turns its finger's estimate.
+    a, b, base = 8, 9, 40
+    crowd = {12: 0, 20: 0, 24: 0, 28: 7, 32: 9, 36: 14, 40: 3, 44: 0, 0: 9, 4: 9}
+    delays = {b: base, a: base + 30}
+    delays.update({number: base + 30 + 2 * offset for number, offset in crowd.items()})
+    codes[1] = 0x346A
+    run.restart(809, moved_paths(paths, delays), codes)
+    run.control = control_word(beta=0)
+    fingers = all_fingers(run)
+    run.configure(run.control, codes, [fingers[n] if n in (a, b) else None for n in range(mm.FINGERS)])
+
+    run.until(run.window_end(base + 30, 11) + 14)
+    run.wait(100)
+    run.write(mm.ADDR_CODE + 1, 0x85AA)
+    follow(1, 0x85AA)
+    for number in crowd:
+        run.write(number, fingers[number])
+    while run.block_chip() <= run.window_end(base, 15):
+        run.step(idle=4)
+    if run.model.unpredictable:
+        raise mm.ModelError("code_change: the model does not settle the crowded lane")
+    run.wait(600)
+    run.chips(100)
+    run.read(mm.ADDR_STATUS)
+    run.write(mm.ADDR_STATUS, mm.STATUS_OVERRUN)
+    run.chips(50)
+    run.read(mm.ADDR_STATUS)
     run.end()
     return run
 

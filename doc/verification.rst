@@ -25,8 +25,8 @@ Runs
      - reset long before the first slot start, stream entered in mid-slot
      - start-up alignment
    * - ``backpressure``
-     - ``soft_ready`` low for a long stall, then short random stalls
-     - drops, gap flag, drop counter
+     - ``soft_ready`` low for a long stall, then short random stalls; then, after a core reset, 36 rounds in which a window of finger 8 waits behind three windows of lane 0 while the stream runs at one chip every 10 cycles, so that its symbol is closed as dropped when finger 9 opens the second symbol after it, with the read of the waiting window on a different frame cycle in each round
+     - drops, gap flag, drop counter, a result that meets the reuse of its accumulator
    * - ``bringup``
      - a user brought up one finger at a time with unequal delays, then a finger disabled in mid-stream
      - joining, masks, order

@@ -457,6 +457,41 @@ def backpressure(lanes):
     run.ready(1, seed=0x0E77)
     run.chips(100)
     run.read_dropped_count()
+
+    # A result that comes in the cycle in which its accumulator is taken over.
+    # Finger A (8, lane 0) ends its windows 15 chips after finger B (9, alone
+    # in lane 1), and its window N ends on the chip of three crowd windows
+    # that lane 0 reads first. From there the stream runs at one chip every 10
+    # cycles, so B's windows N + 1 and N + 2 end before A's result is in, and
+    # symbol N is closed as dropped for N + 2. A round of 48 chips lasts 1265
+    # cycles, 5 more than a multiple of the frame, so over 36 rounds the read
+    # of A's window takes every frame cycle against the end of B's window
+    # N + 2, and in one round A's result meets the takeover. Five idle cycles
+    # in the third chip let A's window N + 1 end after the latest read of N.
+    a, b, base = 8, 9, 40
+    crowd = (12, 20, 24)
+    delays = {number: base + 30 for number in crowd + (a,)}
+    delays[b] = base
+    codes = run.frontend.codes_initial()
+    run.restart(506, moved_paths(run.frontend.paths, delays), codes)
+    fingers = all_fingers(run)
+    run.configure(run.control, codes, [fingers[n] if n in (a, b) else None for n in range(mm.FINGERS)])
+
+    # the crowd joins once lane 0 has read A alone, so that A comes last
+    run.until(run.window_end(base + 30, 1) + 8)
+    for number in crowd:
+        run.write(number, fingers[number])
+    run.until(run.window_end(base + 30, 3) - 1)
+    for _ in range(36):
+        for chip in range(48):
+            for antenna in range(2):
+                if chip < 18:
+                    run.step(idle=9 if (chip, antenna) == (2, 0) else 4)
+                else:
+                    run.step(idle=17)
+    if run.model.unpredictable:
+        raise mm.ModelError("backpressure: the model does not settle the crowded lane")
+    run.read(mm.ADDR_STATUS)
     run.end()
     return run
 

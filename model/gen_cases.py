@@ -816,18 +816,21 @@ def same_chip(lanes):
     # Delays 232 and 201 are 31 half-chips apart, the widest legal spread, and
     # their windows end 16 chips apart. On the chip where the finger at 232
     # ends window n, the finger at 201 ends window n + 1. User 0 has the later
-    # delay on its lower finger and user 1 on its higher one. Users 2 to 7
-    # have 201 on antenna 0 and 232 on antenna 1 and take a code write after
-    # window 12 at 201, so that window 13 reaches the switch number half a
-    # chip before window 12 at 232 ends, which must keep the old code.
-    delays = {0: 232, 1: 201, 6: 201, 7: 232}
-    for user in range(2, mm.USERS):
+    # delay on its lower finger, on both antennas, so that the antenna-1 event
+    # finds both symbols open, and users 1 and 5 have it on the higher finger.
+    # Users 2, 3, 4, 6 and 7 have 201 on antenna 0 and 232 on antenna 1 and
+    # take a code write after window 12 at 201, so that window 13 reaches the
+    # switch number half a chip before window 12 at 232 ends, which must keep
+    # the old code.
+    delays = {0: 232, 1: 201, 3: 232, 4: 201, 6: 201, 7: 232, 33: 201, 34: 232}
+    cross = (2, 3, 4, 6, 7)
+    for user in cross:
         delays.update({6 * user: 201, 6 * user + 3: 232})
     codes = run.frontend.codes_initial()
     run.restart(1112, moved_paths(paths, delays), codes)
     run.configure(run.control, codes, all_fingers(run, enabled=set(delays)))
     run.until(run.window_end(201, 12) + 8)
-    for user in range(2, mm.USERS):
+    for user in cross:
         code = run.rng.getrandbits(16)
         run.write(mm.ADDR_CODE + user, code)
         window = run.absolute_window(run.model.users[user].n_new)

@@ -25,8 +25,8 @@ Runs
      - reset long before the first slot start, stream entered in mid-slot
      - start-up alignment
    * - ``backpressure``
-     - ``soft_ready`` low for a long stall, then short random stalls
-     - drops, gap flag, drop counter
+     - ``soft_ready`` low for a long stall, then short random stalls; then, after a core reset, 36 rounds in which a window of finger 8 waits behind three windows of lane 0 while the stream runs at one chip every 10 cycles, so that its symbol is closed as dropped when finger 9 opens the second symbol after it, with the read of the waiting window on a different frame cycle in each round
+     - drops, gap flag, drop counter, a result that meets the reuse of its accumulator
    * - ``bringup``
      - a user brought up one finger at a time with unequal delays, then a finger disabled in mid-stream
      - joining, masks, order
@@ -34,8 +34,8 @@ Runs
      - delay changes of 2 and 30 half-chips in mid-stream
      - window ownership, no symbol served twice
    * - ``code_change``
-     - code writes in mid-stream with fingers 15 chips apart, and a second write while the first waits
-     - code switch symbol, restart
+     - code writes in mid-stream with fingers 15 chips apart, and a second write while the first waits; then, after a core reset, a write with the switch at 13 while window 12 of the later finger waits behind ten windows of lane 0 and the stream runs at one chip every 10 cycles, so that the change completes before the lane reads that window
+     - code switch symbol, restart, a waiting window below the switch
    * - ``saturation``
      - full-scale samples, weights driven to the rail, every step size
      - saturation and rounding corners
@@ -43,8 +43,8 @@ Runs
      - misplaced slot start, parity error, wrong antenna order, two words of one antenna too close
      - resynchronization, error flags
    * - ``same_chip``
-     - every finger of a lane ends its window on the same chip
-     - worst-case lane wait, latency
+     - every finger of a lane ends its window on the same chip, then after a core reset fingers 31 half-chips apart (delays 232 and 201) for 24 symbols: user 0 has the later delay on its lower finger on each antenna, users 1 and 5 on the higher finger of one antenna, so that one event ends windows n and n + 1 of a user, and users 2, 3, 4, 6 and 7 have 201 on antenna 0 and 232 on antenna 1 and take a code write after window 12 at 201, so that window 12 at 232 ends half a chip after window 13 at 201 has reached the switch number
+     - worst-case lane wait, latency, a window number for each finger of an event, the old code below the switch
    * - ``registers``
      - every register, reserved bits, unmapped addresses, write-1-to-clear, and one finger of a crowded lane refused a window with the soft port open
      - register map, ``OVERRUN``
@@ -118,7 +118,7 @@ Register accesses run on ``cfg_clk`` with inputs changed after its rising edge. 
 Checking rules
 ~~~~~~~~~~~~~~
 
-For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A register read with bit 40 compares ``DROPPED`` with the count so far. A core reset clears the gap flags and ``DROPPED``, so only skips of symbols whose window index lies after the last core reset or ``DROPPED`` write count toward such a read, and a run uses bit 40 only when no symbol has been closed by a resynchronization since then.
+For every soft word of user u, the testbench moves through u's expected entries and skips those whose symbol number (bits 22:19) differs from the word's. A skipped entry must be droppable, and each skipped entry counts as a dropped symbol. The entry found must match the word's soft I and soft Q exactly, and the gap flag must equal the entry's flag or be set if any entry of u was skipped since u's previous word. When the end entry's drain is over, every remaining entry must be droppable and counts as dropped. A word whose number belongs to one of the user's next eight entries, past an entry that must arrive, reports that entry as missing, and the check goes on from the word's entry. Any other word that matches no entry is reported as unexpected, and the entry stays. The testbench prints at most four soft word errors for one user, and at the end one report for each user whose symbols never arrived, naming the first six. A register read with bit 40 compares ``DROPPED`` with the count so far. A core reset clears the gap flags and ``DROPPED``, so only skips of symbols whose window index lies after the last core reset or ``DROPPED`` write count toward such a read, and a run uses bit 40 only when no symbol has been closed by a resynchronization since then.
 
 The throughput figure counts each user's soft words over whole periods of 1750 cycles, starting half a symbol (292 cycles) before the user's first soft word, and the number of periods is the count of whole periods between the user's first and last soft words. Without the half-symbol offset a period boundary falls on a word, and the count depends on the latency jitter.
 

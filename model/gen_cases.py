@@ -212,6 +212,15 @@ class Run:
     def end(self):
         self.add(mm.end_entry(DRAIN))
 
+    def restart(self, seed, paths, codes):
+        """Core reset after a quiet stream, then a new front end from a slot start."""
+        self.quiet()
+        self.reset(20, first_cycle=False)
+        self.frontend = FrontEnd(seed, paths, codes)
+        self.frontend.chip = SLOT_CHIPS * 3
+        self.next_antenna = 0
+        self.last_sent = None
+
     # CONFIGURATION
     def configure(self, control, codes, fingers):
         self.control = control
@@ -250,6 +259,15 @@ def random_paths(rng, bases, magnitude, spread=31):
                                 cmath.rect(magnitude * rng.uniform(0.6, 1.2), rng.uniform(0, 2 * math.pi)))
                                for offset in offsets])
         paths.append(user_paths)
+    return paths
+
+
+def moved_paths(paths, delays):
+    """Copy of the paths with the delays of the given fingers replaced."""
+    paths = [[list(antenna) for antenna in user] for user in paths]
+    for number, delay in delays.items():
+        user, antenna, path = number // 6, (number // 3) % 2, number % 3
+        paths[user][antenna][path] = (delay, paths[user][antenna][path][1])
     return paths
 
 
@@ -480,6 +498,41 @@ def backpressure(lanes):
     run.ready(1, seed=0x0E77)
     run.chips(100)
     run.read_dropped_count()
+
+    # A result that comes in the cycle in which its accumulator is taken over.
+    # Finger A (8, lane 0) ends its windows 15 chips after finger B (9, alone
+    # in lane 1), and its window N ends on the chip of three crowd windows
+    # that lane 0 reads first. From there the stream runs at one chip every 10
+    # cycles, so B's windows N + 1 and N + 2 end before A's result is in, and
+    # symbol N is closed as dropped for N + 2. A round of 48 chips lasts 1265
+    # cycles, 5 more than a multiple of the frame, so over 36 rounds the read
+    # of A's window takes every frame cycle against the end of B's window
+    # N + 2, and in one round A's result meets the takeover. Five idle cycles
+    # in the third chip let A's window N + 1 end after the latest read of N.
+    a, b, base = 8, 9, 40
+    crowd = (12, 20, 24)
+    delays = {number: base + 30 for number in crowd + (a,)}
+    delays[b] = base
+    codes = run.frontend.codes_initial()
+    run.restart(506, moved_paths(run.frontend.paths, delays), codes)
+    fingers = all_fingers(run)
+    run.configure(run.control, codes, [fingers[n] if n in (a, b) else None for n in range(mm.FINGERS)])
+
+    # the crowd joins once lane 0 has read A alone, so that A comes last
+    run.until(run.window_end(base + 30, 1) + 8)
+    for number in crowd:
+        run.write(number, fingers[number])
+    run.until(run.window_end(base + 30, 3) - 1)
+    for _ in range(36):
+        for chip in range(48):
+            for antenna in range(2):
+                if chip < 18:
+                    run.step(idle=9 if (chip, antenna) == (2, 0) else 4)
+                else:
+                    run.step(idle=17)
+    if run.model.unpredictable:
+        raise mm.ModelError("backpressure: the model does not settle the crowded lane")
+    run.read(mm.ADDR_STATUS)
     run.end()
     return run
 
@@ -650,6 +703,43 @@ def code_change(lanes):
         follow(user, code)
     run.chips(120)
     run.read(mm.ADDR_STATUS)
+
+    # A window below the switch number still waits when the change completes.
+    # Finger A (8, lane 0) ends its windows 15 chips after finger B (9, alone
+    # in lane 1). The write lands after B's window 12, so the switch number is
+    # 13. A's window 12 ends with ten windows of lane 0 that come before it in
+    # slot order, and from there the stream runs at one chip every 10 cycles,
+    # so B's window 15 completes the change before the lane reads A's window.
+    # Each crowd window is read in slot order, and the next one of its finger
+    # ends well clear of that read in every frame phase, so the model settles
+    # which windows are refused. BETA 0 makes each estimate the last target,
+    # so a window taken with the wrong code turns its finger's estimate.
+    a, b, base = 8, 9, 40
+    crowd = {12: 0, 20: 0, 24: 0, 28: 7, 32: 9, 36: 14, 40: 3, 44: 0, 0: 9, 4: 9}
+    delays = {b: base, a: base + 30}
+    delays.update({number: base + 30 + 2 * offset for number, offset in crowd.items()})
+    codes[1] = 0x346A
+    run.restart(809, moved_paths(paths, delays), codes)
+    run.control = control_word(beta=0)
+    fingers = all_fingers(run)
+    run.configure(run.control, codes, [fingers[n] if n in (a, b) else None for n in range(mm.FINGERS)])
+
+    run.until(run.window_end(base + 30, 11) + 14)
+    run.wait(100)
+    run.write(mm.ADDR_CODE + 1, 0x85AA)
+    follow(1, 0x85AA)
+    for number in crowd:
+        run.write(number, fingers[number])
+    while run.block_chip() <= run.window_end(base, 15):
+        run.step(idle=4)
+    if run.model.unpredictable:
+        raise mm.ModelError("code_change: the model does not settle the crowded lane")
+    run.wait(600)
+    run.chips(100)
+    run.read(mm.ADDR_STATUS)
+    run.write(mm.ADDR_STATUS, mm.STATUS_OVERRUN)
+    run.chips(50)
+    run.read(mm.ADDR_STATUS)
     run.end()
     return run
 
@@ -761,6 +851,32 @@ def same_chip(lanes):
     run.control = control_word()
     run.configure(run.control, run.frontend.codes_initial(), all_fingers(run))
     run.chips(400)
+    run.read(mm.ADDR_STATUS)
+    run.read(mm.ADDR_DROPPED)
+
+    # Delays 232 and 201 are 31 half-chips apart, the widest legal spread, and
+    # their windows end 16 chips apart. On the chip where the finger at 232
+    # ends window n, the finger at 201 ends window n + 1. User 0 has the later
+    # delay on its lower finger, on both antennas, so that the antenna-1 event
+    # finds both symbols open, and users 1 and 5 have it on the higher finger.
+    # Users 2, 3, 4, 6 and 7 have 201 on antenna 0 and 232 on antenna 1 and
+    # take a code write after window 12 at 201, so that window 13 reaches the
+    # switch number half a chip before window 12 at 232 ends, which must keep
+    # the old code.
+    delays = {0: 232, 1: 201, 3: 232, 4: 201, 6: 201, 7: 232, 33: 201, 34: 232}
+    cross = (2, 3, 4, 6, 7)
+    for user in cross:
+        delays.update({6 * user: 201, 6 * user + 3: 232})
+    codes = run.frontend.codes_initial()
+    run.restart(1112, moved_paths(paths, delays), codes)
+    run.configure(run.control, codes, all_fingers(run, enabled=set(delays)))
+    run.until(run.window_end(201, 12) + 8)
+    for user in cross:
+        code = run.rng.getrandbits(16)
+        run.write(mm.ADDR_CODE + user, code)
+        window = run.absolute_window(run.model.users[user].n_new)
+        run.frontend.change_code(user, code, run.start_chip // 16 + window)
+    run.until(16 * 24)
     run.read(mm.ADDR_STATUS)
     run.read(mm.ADDR_DROPPED)
     run.end()

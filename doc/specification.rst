@@ -209,7 +209,7 @@ The combiner keeps, for each user, two accumulators at ``LANES`` = 4 (three at `
 - Order. A user's symbols leave in number order. A complete symbol waits while an older symbol of the user is still open.
 - Output. A complete symbol is written into the 16-word FIFO with the user's gap flag, which is then cleared. If the FIFO is full, the symbol is dropped instead (gap flag, counter). When several users complete in one cycle, the lowest user number goes first and the others wait. A symbol is written one cycle after it is found complete, and only if it is still complete then: the order compare, the choice among all accumulators and the select of the sums take a cycle each. A user therefore sends at most one symbol every two cycles, far above its rate.
 
-A disabled finger stays owed in every symbol for which its window ended while it was enabled, so disabling a finger neither reorders nor drops symbols. Four lanes clear every window within 432 cycles plus the job latency, and a user's windows end within one symbol of each other, so two accumulators suffice at ``LANES`` = 4.
+A disabled finger stays owed in every symbol for which its window ended while it was enabled, so disabling a finger neither reorders nor drops symbols. At the nominal rate four lanes clear every window within 432 cycles plus the job latency, and a user's windows end within one symbol of each other, so two accumulators suffice at ``LANES`` = 4. Above the nominal rate a crowded lane can hold a window longer, and a symbol still waiting for it can then be dropped when its accumulator is taken for a newer symbol.
 
 Units
 -----

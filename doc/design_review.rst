@@ -282,3 +282,28 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The finish stage judged placement, supply, routing, antennas, the GDS and the picture, but not timing. On route 19 it printed ``finish: passed`` on the fourth ECO round's database with hold at -0.018 ns at the fast corner (``u_channel_est/_30122_/D``), so only sign-off's ``slack`` would have found the miss.
      - The finish stage (flow/finish.tcl) times setup and hold at the slow and the fast corner in ``func`` and in ``shift`` on its own extraction, and fails on any negative worst slack. ``make finish-case`` runs it on the fourth round's database of route 19, and the stage must fail there with a timing line.
      - route 19 (runs/closure_10.rst): the stage failed on the fourth round's database in both modes (hold -0.018 ns at the fast corner) and passed on the fifth's
+   * - P35
+     - serious
+     - One write event can end windows n and n + 1 of one user, since a spread of exactly 31 half-chips is legal (fingers at delays 232 and 201 on one antenna end windows n and n + 1 at chip 131 + 16n). The control unit gave the combiner one member number a user, the lowest finger's, so the finger that ended n + 1 was owed in symbol n, whose result never came. User 0 of that case lost every symbol to accumulator reuse and user 1 its first, with no gap flag.
+     - The control unit sorts an event's window ends into n and n + 1 in the next cycle and sends a member strobe for each (``member``, ``member_next``), and ``user_last`` takes the later number. The combiner finds or opens an accumulator for each of the two numbers. A code write or a table application of the user waits the sorting cycle.
+     - bench ``same_chip`` (users 0, 1 and 5 with fingers 31 half-chips apart, 24 symbols), which fails without the fix
+   * - P36
+     - serious
+     - A finger result compared with an accumulator's old number in the cycle in which the accumulator was given to a new symbol, and its add, a cycle later, went into the new symbol's sum. With a crowded lane above the nominal rate, user 1's symbol 0 read (0,1) with the gap flag instead of (0,0).
+     - The registered match is masked with that cycle's allocation, so such a result is discarded.
+     - bench ``backpressure`` (36 rounds of a crowded lane, one of which lands the result in the reallocation cycle), which fails without the fix
+   * - P37
+     - serious
+     - A code change completed when any finger of the user ended window ``n_new`` + 2, on the reasoning that every window below ``n_new`` had then been issued. Above the nominal rate a window can wait up to 432 cycles in a crowded lane, longer than two window periods at 10 cycles a chip, so a waiting window below ``n_new`` was later built with the new code and cleared the finger's restart mark.
+     - A change completes only once no window of the user below ``n_new`` is pending, and until then each job takes the code and restart of its own number.
+     - bench ``code_change`` (finger 8 waiting behind ten lane-0 windows, finger 9 alone in lane 1), which fails without the fix
+   * - P38
+     - serious
+     - A core reset cleared the core's done flag, but the return synchronizer and the acknowledge flop saw only the register port reset. A done flag already in the synchronizer raised ``reg_ack`` with ``rst_n`` low, a write acknowledged so read back its reset value after the reset, and with ``rst_n`` falling between the two synchronizer flops ``reg_ack`` was high for one cycle and fell with ``reg_req`` still high.
+     - The core reset also clears the return synchronizer, through a reset synchronizer of its own on ``cfg_clk``. An acknowledge stays high until ``reg_req`` falls, and the request to the core drops once it is acknowledged. A request not acknowledged when ``rst_n`` falls is performed after the reset, and one acknowledged is not performed again.
+     - bench ``core_reset`` (reads and writes with ``rst_n`` falling 25 and 50 ns into the access, and accesses held across a core reset, with ``reg_ack`` edges checked as they happen), which fails without the fix. A core reset inside the setup window of the acknowledge edge can still leave ``reg_ack`` and ``reg_rdata`` with different decisions, which no test covers.
+   * - P39
+     - moderate
+     - The payload flops loaded while ``!request && !ack_seen && !busy_seen``, a combination of two flops that the register port reset drives in opposite directions. If ``request`` fell before ``busy_seen`` rose, the enable pulsed, and a ``cfg_clk`` edge inside the pulse could load a payload that the master was changing while the core's synchronized request could still perform the access.
+     - The load enable is a flop of its own (``idle``) that the port reset clears.
+     - ``make cdc-reset-test``, a testbench of the crossing alone that forces one flop to see the reset late, in either order; its kept case with the old enable must fail (``make cdc-reset-cases``)

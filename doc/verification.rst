@@ -43,8 +43,8 @@ Runs
      - misplaced slot start, parity error, wrong antenna order, two words of one antenna too close
      - resynchronization, error flags
    * - ``same_chip``
-     - every finger of a lane ends its window on the same chip, then after a core reset fingers 31 half-chips apart (delays 232 and 201) for 24 symbols: user 0 has the later delay on its lower finger on each antenna, users 1 and 5 on the higher finger of one antenna, so that one event ends windows n and n + 1 of a user, and users 2, 3, 4, 6 and 7 have 201 on antenna 0 and 232 on antenna 1 and take a code write after window 12 at 201, so that window 12 at 232 ends half a chip after window 13 at 201 has reached the switch number
-     - worst-case lane wait, latency, a window number for each finger of an event, the old code below the switch
+     - every finger of a lane ends its window on the same chip, then after a core reset fingers 31 half-chips apart (delays 232 and 201) for 24 symbols: user 0 has the later delay on its lower finger on each antenna, users 1 and 5 on the higher finger of one antenna, so that one event ends windows n and n + 1 of a user, and users 2, 3, 4, 6 and 7 have 201 on antenna 0 and 232 on antenna 1 and take a code write after window 12 at 201, so that window 12 at 232 ends half a chip after window 13 at 201 has reached the switch number; then for 8 symbols each antenna-1 word comes one cycle after its antenna-0 word, and finger 30 at 201 on antenna 0 opens user 5's symbol n (17 to 24) in the cycle before fingers 33 and 34 end n and n - 1
+     - worst-case lane wait, latency, a window number for each finger of an event, the old code below the switch, a symbol opened in the cycle before its second member strobe
    * - ``registers``
      - every register, reserved bits, unmapped addresses, write-1-to-clear, and one finger of a crowded lane refused a window with the soft port open
      - register map, ``OVERRUN``

@@ -182,6 +182,13 @@ class Run:
             if self.next_antenna == 1:
                 self.step()
 
+    def close_chips(self, count):
+        """Sends chips at the nominal rate with each antenna-1 word in the cycle after its antenna-0 word."""
+        for _ in range(count):
+            idle = self.nominal_idle() + self.nominal_idle() + 1
+            self.step(idle=idle)
+            self.step(idle=0)
+
     def block_chip(self):
         """Block chip index of the chip under the cursor, not reduced modulo 512."""
         return self.frontend.chip - self.start_chip
@@ -877,6 +884,17 @@ def same_chip(lanes):
         window = run.absolute_window(run.model.users[user].n_new)
         run.frontend.change_code(user, code, run.start_chip // 16 + window)
     run.until(16 * 24)
+    run.read(mm.ADDR_STATUS)
+    run.read(mm.ADDR_DROPPED)
+
+    # Finger 30 joins user 5 at 201 on antenna 0, and each antenna-1 word now
+    # comes one cycle after its antenna-0 word. Finger 30 opens symbol n one
+    # cycle before fingers 34 and 33 end n - 1 and n, so the accumulator
+    # opened for n must be found by the next cycle's second member strobe.
+    # Windows 17 to 24 have bit 4 of their number set.
+    run.frontend.paths = moved_paths(run.frontend.paths, {30: 201})
+    run.write(30, run.finger_value(30, 201))
+    run.close_chips(16 * 8)
     run.read(mm.ADDR_STATUS)
     run.read(mm.ADDR_DROPPED)
     run.end()

@@ -30,6 +30,10 @@ ci-function:
 # a PDR proof (tests/cases/mutants/last_number.sby), which must pass. The same
 # proof with the mutant's number off by one on an enable must fail, so that
 # a proof that holds for any number is seen.
+# The combiner's any_high without its resynchronization term is shown
+# equivalent the same way (tests/cases/mutants/resync_high.sby). Its failing
+# case lets the mutant's high allocation win over the resynchronization, so
+# that a member_next strobe meeting a resynchronization is seen to reach it.
 PROOF_DIR := build/proofs
 
 proofs:
@@ -46,7 +50,18 @@ proofs:
 	sby -f $(PROOF_DIR)/broken/last_number.sby -d $(PROOF_DIR)/broken/run > /dev/null || true
 	grep -q 'DONE (FAIL' $(PROOF_DIR)/broken/run/logfile.txt \
 	  || { echo "FAIL proof case: the broken proof did not fail"; tail -5 $(PROOF_DIR)/broken/run/logfile.txt; exit 1; }
-	@echo "proofs: last_number passes, its broken case fails"
+	cd tests/cases/mutants && sby -f resync_high.sby -d $(CURDIR)/$(PROOF_DIR)/resync_high > /dev/null || true
+	grep -q 'DONE (PASS' $(PROOF_DIR)/resync_high/logfile.txt \
+	  || { echo "FAIL proof resync_high: no PASS"; tail -5 $(PROOF_DIR)/resync_high/logfile.txt; exit 1; }
+	sed 's/^        if (resync) begin$$/        if (resync \&\& !allocate_high_kept[a]) begin/' tests/cases/mutants/resync_high.sv > $(PROOF_DIR)/broken/resync_high.sv
+	grep -q '^        if (resync && !allocate_high_kept\[a\]) begin$$' $(PROOF_DIR)/broken/resync_high.sv || { echo "FAIL proof case: resync_high edit not made"; exit 1; }
+	sed -e 's|^\.\./\.\./\.\./rtl/|$(CURDIR)/rtl/|' -e 's|^resync_high\.sv$$|$(CURDIR)/$(PROOF_DIR)/broken/resync_high.sv|' \
+	  tests/cases/mutants/resync_high.sby > $(PROOF_DIR)/broken/resync_high.sby
+	grep -q '^$(CURDIR)/$(PROOF_DIR)/broken/resync_high.sv$$' $(PROOF_DIR)/broken/resync_high.sby || { echo "FAIL proof case: resync_high file list not edited"; exit 1; }
+	sby -f $(PROOF_DIR)/broken/resync_high.sby -d $(PROOF_DIR)/broken/resync_high > /dev/null || true
+	grep -q 'DONE (FAIL' $(PROOF_DIR)/broken/resync_high/logfile.txt \
+	  || { echo "FAIL proof case: the broken resync_high proof did not fail"; tail -5 $(PROOF_DIR)/broken/resync_high/logfile.txt; exit 1; }
+	@echo "proofs: last_number and resync_high pass, their broken cases fail"
 
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-flow:

@@ -136,6 +136,29 @@ Every edge of ``reg_ack`` is also checked when it happens, because an acknowledg
 
 A run ends with ``BENCH PASS`` only when every check passed and the watchdog did not fire.
 
+Equivalence proofs
+------------------
+
+Two mutants that no bench run can catch are shown to change no output by PDR proofs on one unit each, with every input of the unit free and from a reset on. ``make proofs`` runs them with SymbiYosys, and CI runs it. Each proof must pass, and a copy with a deliberate error must fail, so that a proof which cannot fail is seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof (tests/cases/mutants/)
+     - unit
+     - mutant
+     - copy that must fail
+   * - ``last_number``
+     - ``moab_control``
+     - finger 30's ``last_number`` loaded in a cycle with a resynchronization or a disable
+     - the enable value one higher
+   * - ``resync_high``
+     - ``moab_combiner``
+     - ``any_high`` without its ``!resync`` term, for any set of users chosen afresh in every cycle
+     - the mutant's high allocation wins over the resynchronization
+
+The ``resync_high`` checker keeps a second copy of every combiner register that the mutant's membership logic reaches. It asserts that the copies of ``open``, ``number``, ``owed``, ``drop_slot`` and ``gap`` equal the design's, that ``ready``, the token match, the matched sums and the grant with its sums are the same, and that the sums, matches and pending adds differ only in closed accumulators. The combiner's own assertions are left out of this proof, because they hold only for the token spacing of the estimator.
+
 Register port reset race
 ------------------------
 

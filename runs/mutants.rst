@@ -175,3 +175,50 @@ Mutant 109
 The mutant makes finger 41 count as being read whenever lane 1 reads any of its fingers. A table write to finger 41 that lands while another lane-1 finger is read is then applied when that read ends, at most 9 cycles after the landing, where the specification applies it at once. The difference shows at the ports only if a write event on antenna 1 comes in between and ends a window of finger 41, or ends a window of another user-6 finger before an enable of finger 41 takes ``user_last``. The testbench presents the next word only after the access has ended, and as noted in the first survivor table, a sample word is written at least 19 cycles after a register write lands in every run.
 
 A testbench can only know that a write has landed once ``reg_ack`` has risen. From the RTL of the crossing (read, not measured), ``reg_ack`` rises on the third ``cfg_clk`` edge after the done flag is set, 5.6 to 8.4 core cycles after the landing. A word presented in the same instant is taken at the next ``clk`` edge, and its write event comes two cycles later if its bank is free, so at the landing plus 8 cycles at the earliest. The mutant would miss that event only when the done flag met a ``cfg_clk`` edge within about 3 ns, and another lane-1 finger's job strobe came within one cycle of the landing. That needs a word driven across the clock domains with no synchronizer, and a frame phase that the stimulus cannot choose, so such a run would catch the mutant in a few per cent of its attempts at best. We did not build it, and the mutant stays a survivor.
+
+Window ends sorted into n and n + 1
+-----------------------------------
+
+With the control unit sending two member strobes a user (``member`` and ``member_next``), the mutant check left two survivors in the new combiner logic: 29, bit 4 of user 5's incoming next number stuck at 0 in the high compare registered for an accumulator allocated for the low number, and 97, the ``!resync`` term of ``any_high`` stuck at 0. We added a part to the ``same_chip`` run for 29 and a proof for 97, and ran ``signoff run signoff/moab_mud.toml --only lock,design,bench,coverage,mutants --out build/signoff/mut -j 4`` on commit 8c713c4. It ended with ``SIGNOFF PARTIAL`` and every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - bar
+   * - bench runs
+     - 16 of 16 (``rtl_simulation_s`` 7.2 s)
+     - 16 of 16 (``rtl_simulation_s`` 4.5 s)
+     - 40 s
+   * - lines covered
+     - 1,121 of 1,126 (99.6%)
+     - 1,121 of 1,126 (99.6%)
+     - 90%
+   * - branches covered
+     - 382 of 385 (99.2%)
+     - 382 of 385 (99.2%)
+     - 90%
+   * - mutants caught, draw ``all``
+     - 27 of 30, one more proved equivalent
+     - 28 of 30, one more proved equivalent
+     - 85%
+   * - mutants caught, draw ``control``
+     - 16 of 20, one more proved equivalent
+     - 16 of 20, one more proved equivalent
+     - 70%
+
+The before column is the run on commit 9807de1. The mutants proved equivalent are 26 and 96, both by the sign-off check's own proof. The draw did not change. The survivors are 12, 23, 95, 97, 104 and 107. Mutants 104 and 107 are the forms of 102 and 103 above in this draw.
+
+Mutant 29
+~~~~~~~~~
+
+The high compare made in an allocation cycle is read only in the next cycle, by a ``member_next`` strobe of the same user. At the nominal cadence the antenna-1 word of a chip comes 18 cycles after the antenna-0 word, so no run had two member events of one user in consecutive cycles. ``same_chip`` now ends with 8 symbols in which each antenna-1 word follows its antenna-0 word by one cycle, which the interface allows. Finger 30 at 201 on antenna 0 opens user 5's symbol n, and in the next cycle fingers 34 (232) and 33 (201) end n - 1 and n on antenna 1, for n from 17 to 24. The model predicts the run without droppable words. On the RTL it passes. With the mutant's edit made in the worktree for one bench run, and undone after it, ``same_chip`` failed: the antenna-1 event missed the accumulator of n and took it for a second one, so user 5's symbols came with the gap flag and without finger 30's part, and ``DROPPED`` read 8. In the mutant check above, ``same_chip`` caught it.
+
+Mutant 97
+~~~~~~~~~
+
+A resynchronization that meets a ``member_next`` strobe lets the mutant find or allocate an accumulator for the high number. The resynchronization wins every register that leaves the membership logic: ``open`` is cleared, ``number`` and ``owed`` hold, ``drop_slot`` takes ``open`` and ``gap`` is set. The mutant still changes the sums, the registered matches and the pending adds, but only of accumulators that are closed from the next cycle on, and an allocation rewrites all three before it opens one again. The mutant is therefore equivalent. The sign-off check did not decide it on the whole design, so it stays a survivor there.
+
+tests/cases/mutants/resync_high.sv is bound into ``moab_combiner`` and keeps every register that the mutant's membership logic reaches as the mutant would, with the term taken out for any set of users, chosen freely in every cycle. It asserts from reset on that the kept ``open``, ``number``, ``owed``, ``drop_slot`` and ``gap`` equal the design's, that ``ready``, the token match, the matched sums and the grant with its sums are the same, and that the kept sums, matches and pending adds differ from the design's only in closed accumulators. ``sby -f resync_high.sby`` passed (PDR, 42 s). The copy in which the mutant's high allocation wins over the resynchronization failed at step 3. A comparison of the whole combiner against an edited copy ran 30 minutes of PDR without an answer and was stopped. ``make proofs`` runs the proof and its failing copy after those of mutant 103 (72 s for all four).

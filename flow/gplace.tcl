@@ -68,6 +68,114 @@ dict for {unit insts} $members {
     [llength $insts] [expr {$low / 1000.0}] [expr {$high / 1000.0}] [expr {$bottom / 1000.0}] [expr {$top / 1000.0}]]
 }
 
+# CELLS OF NO UNIT
+# The timing-driven pass keeps the repair buffers it adds (9,160 and 144 on
+# route 18); most take a unit's name, but 1,855 cells, those buffers among
+# them and the top level's own cells, belong to no unit by name. Left where
+# they stood while their units were squeezed, buffers whose driver and
+# loads lie in one unit came to lie up to 850 um off the line between them
+# (design review P29). Undoing the buffers instead
+# (-keep_resize_below_overflow 0) left the placement stage at -2.742 ns
+# against -0.354 ns, and moving every such cell to its unit neighbours
+# pulled the repeaters of nets between units to the nets' ends, -0.720 ns
+# (runs/closure_8.rst). So the cells of no unit are joined into groups by
+# their nets of at most 16 pins, and a group whose unit neighbours all
+# belong to one unit goes with that unit: each cell to the median place of
+# its neighbours of that unit, or of those already moved, pass by pass, and
+# into that unit's band. A group between units keeps its place and joins
+# the band nearest to it, as before.
+proc small_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} continue
+    lappend nets $net
+  }
+  return $nets
+}
+proc repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+set unit_of {}
+dict for {unit insts} $members {
+  foreach inst $insts {
+    dict set unit_of [$inst getName] $unit
+  }
+}
+set loose {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $unit_of [$inst getName]]} continue
+  dict set loose [$inst getName] $inst
+}
+set seen {}
+set group_count 0
+set shared 0
+set moved 0
+dict for {name inst} $loose {
+  if {[dict exists $seen $name]} continue
+  set group [list $inst]
+  set units {}
+  dict set seen $name 1
+  for {set index 0} {$index < [llength $group]} {incr index} {
+    foreach net [small_nets [lindex $group $index]] {
+      foreach pin [$net getITerms] {
+        set other [$pin getInst]
+        set other_name [$other getName]
+        if {[dict exists $unit_of $other_name]} {
+          dict set units [dict get $unit_of $other_name] 1
+        } elseif {[dict exists $loose $other_name] && ![dict exists $seen $other_name]
+                  && [repeater [lindex $group $index]] && [repeater $other]} {
+          dict set seen $other_name 1
+          lappend group $other
+        }
+      }
+    }
+  }
+  incr group_count
+  if {[dict size $units] != 1} {
+    incr shared [llength $group]
+    continue
+  }
+  set unit [lindex [dict keys $units] 0]
+  set placed {}
+  while {[llength $group]} {
+    set left {}
+    set found {}
+    foreach cell $group {
+      set xs {}
+      set ys {}
+      foreach net [small_nets $cell] {
+        foreach pin [$net getITerms] {
+          set other [$pin getInst]
+          set other_name [$other getName]
+          if {$other_name eq [$cell getName]} continue
+          if {[dict exists $unit_of $other_name] || [dict exists $placed $other_name]} {
+            lassign [$other getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs]} {
+        set middle [expr {[llength $xs] / 2}]
+        lappend found [list $cell [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+      } else {
+        lappend left $cell
+      }
+    }
+    if {![llength $found]} break
+    foreach entry $found {
+      lassign $entry cell x y
+      $cell setLocation $x $y
+      dict set placed [$cell getName] 1
+      dict lappend members $unit $cell
+      incr moved
+    }
+    set group $left
+  }
+}
+puts "cells of no unit: [dict size $loose] in $group_count groups; $moved moved with their unit, $shared in groups between units left in place"
+
 # BAND REGIONS
 # The refinement keeps each unit inside its band. The placer does not spread
 # cells that start at a region's centre, so the regions are made only now,

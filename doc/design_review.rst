@@ -255,8 +255,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P29
      - serious
      - Repair buffers from the placement stage stand far off the line from their driver to their loads. On route 15 a probe counted 737 buffers and delay cells with a detour of over 100 um, and 9 of the 20 worst setup paths ran through one of 340 to 850 um: on the worst (-0.669 ns), ``place40767`` stood at y 1724 um, below the weight macros of lanes 1 and 2, between a ``nand2b_2`` at y 2098 um and its flop at y 2060 um, so the gate drove 215 fF through 0.88 ns. The buffers stood there already in route 13's placement database. Cause, traced on route 18's placement: they come from the global placement stage, not the placement stage. Its first pass is timing driven and keeps the repair buffers that it adds (9,160 and then 144, ``keep resizer changes at: 1``), and the band assignment after it moves only the cells of each unit, so a buffer whose name puts it in no unit (at the top level or straight under ``u_lane_array``) stays where the unit stood before its squeeze. The combiner stood from y 266 to 2,636 um and was squeezed into 11 to 963 um, and its ``place43139`` and ``place43103`` stayed at y 2,056 to 2,060 um above the lane 2 and 3 weight macros, with driver and loads near y 750 to 900 um. Of the 14,056 buffers and delay cells at the end of a replay of the placement stage, 4,353 belong to no unit, and 161 of the 188 with a detour over 300 um are among them. Legalization moved none of them: the detours were the same in databases written before each legalization.
-     - The second ECO round (flow/eco2.tcl) moves each buffer whose detour is over 100 um and whose output has under 0.1 ns of setup slack to a third of the way from its driver to the median of its loads, and legalizes it with every other cell locked. Weak gates of one size (``o21ai_1``, ``xnor2_1``) with over 0.5 ns of transition on failing paths get a ``sg13g2_buf_8`` at their output. The cause is not yet fixed, since a change to the global placement stage rebuilds every stage after it: the band assignment can take each buffer of no unit along with the unit of its loads, or the first pass can leave its buffers virtual (``-keep_resize_below_overflow 0``, not tried). Closure pass 8 tried four changes to the global placement stage from one input (runs/closure_8.rst): undoing the buffers left the placement stage at -2.742 ns against route 18's -0.354 ns; moving every cell of no unit to its unit neighbours pulled the repeaters of nets between units to the nets' ends (-0.720 ns); moving only groups of such cells, joined through buffers, inverters and delay cells, whose unit neighbours all belong to one unit (730 of 1,855 cells) gave -0.349 ns at placement and -0.823 ns (TNS -67.3) at global route against -0.940 ns (TNS -123.6), with detours over 300 um down from 183 to 55. That last change is the candidate; it is not yet in the flow, since its routed layout has not been taken through the ECO rounds.
-     - route 16 (runs/closure_5.rst)
+     - The second ECO round (flow/eco2.tcl) moves each buffer whose detour is over 100 um and whose output has under 0.1 ns of setup slack to a third of the way from its driver to the median of its loads, and legalizes it with every other cell locked. Weak gates of one size (``o21ai_1``, ``xnor2_1``) with over 0.5 ns of transition on failing paths get a ``sg13g2_buf_8`` at their output. The cause is not yet fixed, since a change to the global placement stage rebuilds every stage after it: the band assignment can take each buffer of no unit along with the unit of its loads, or the first pass can leave its buffers virtual (``-keep_resize_below_overflow 0``, not tried). Closure pass 8 tried four changes to the global placement stage from one input (runs/closure_8.rst): undoing the buffers left the placement stage at -2.742 ns against route 18's -0.354 ns; moving every cell of no unit to its unit neighbours pulled the repeaters of nets between units to the nets' ends (-0.720 ns); moving only groups of such cells, joined through buffers, inverters and delay cells, whose unit neighbours all belong to one unit (730 of 1,855 cells) gave -0.349 ns at placement and -0.823 ns (TNS -67.3) at global route against -0.940 ns (TNS -123.6), with detours over 300 um down from 183 to 55. That last change is in the global placement stage since closure pass 11: on the RTL that mends P35 to P39, 64 of the 644 nets across the lane 1 and lane 2 weight macros were such detours and global route overflowed there (836), and with the change none were and global route had no overflow (runs/closure_11.rst).
+     - route 16 (runs/closure_5.rst); route 21 (runs/closure_11.rst)
    * - P30
      - serious
      - The ECO stage's open net step routes nets again after its hold repair, and nothing times the result: on routes 13 to 15 it routed ``clock_trunk_0_net`` and ``clock_trunk_4_net`` again, and route 15 came out of the stage at -0.067 ns of hold at the fast corner (60 endpoints) after the stage's hold repair had left none.

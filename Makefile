@@ -26,7 +26,8 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
 
 # MUTANT PROOFS
-# Mutant 103 of runs/mutants.rst is shown equivalent on the control unit by
+# The control unit's last_number mutant (107 in the latest draw of runs/mutants.rst,
+# 103 in earlier ones) is shown equivalent on the control unit by
 # a PDR proof (tests/cases/mutants/last_number.sby), which must pass. The same
 # proof with the mutant's number off by one on an enable must fail, so that
 # a proof that holds for any number is seen.

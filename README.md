@@ -4,13 +4,13 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 19 (runs/closure_9.rst), the signed-off layout, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 19 (runs/closure_9.rst), the signed-off layout of release 1.0, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/signoff.rst, runs/closure_9.rst, runs/closure_10.rst): route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. In a clean checkout of cff8d71, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed), every own check in the same command passed, and runs/signoff.csv came out unchanged; `signoff run signoff/moab_mud.toml --release` at the same commit gave SIGNOFF PASS (31 checks). Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before route 19 that `signoff` passed.
+The figures below are route 19's, which is release 1.0, commit cff8d71, and so of release 1.0's RTL, which has the five defects that the RTL at HEAD mends (Status). Where HEAD's function checks give other figures, the row says so (runs/signoff.rst, runs/closure_9.rst, runs/closure_10.rst): route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. In a clean checkout of cff8d71, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed), every own check in the same command passed, and runs/signoff.csv came out unchanged; `signoff run signoff/moab_mud.toml --release` at the same commit gave SIGNOFF PASS (31 checks). Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before route 19 that `signoff` passed.
 
 | target | limit | measured on route 19 | run, commit |
 |---|---|---|---|
@@ -19,10 +19,10 @@ The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/sig
 | flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.007 ns equals sign-off's (+0.00724 ns) | runs/closure_9.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
 | longest window-to-soft-word latency | none, it shows the scheduling margin | 175 cycles | as above |
-| bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation | runs/mutants.rst |
+| bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation (HEAD: 4.5 s) | runs/mutants.rst |
 | coverage, in CI | 90% of lines and branches | 99.6% and 99.2% | runs/mutants.rst |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 in sign-off's count; survivor 103 proved equivalent by `make proofs` | runs/signoff.rst, runs/mutants.rst |
-| cells | about 31,000 (estimate); sign-off `size` at most 93,000 logic cells | 115,527 cells at synthesis (sign-off's count), 85,232 logic cells; `size` passes | runs/signoff.rst |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 in sign-off's count; survivor 103 proved equivalent by `make proofs`. HEAD: 28 of 30, 16 of 20; survivors 97 and 107 proved equivalent by `make proofs` | runs/signoff.rst, runs/mutants.rst |
+| cells | about 31,000 (estimate); sign-off `size` at most 93,000 logic cells | 115,527 cells at synthesis (sign-off's count), 85,232 logic cells; `size` passes. HEAD: 119,100 cells at synthesis (flow's count) | runs/signoff.rst |
 | netlist against RTL, equivalence, crossings, structure, gate simulation | pass | pass (`rtl`: 381 of 37,396 compare points rest on random cycles) | runs/signoff.rst |
 | utilization | 53% at RTL freeze | 53.4% at global placement | `make floorplan-check` |
 | outline | 4:1, die at most 4,113,700 um2 | 1014.24 x 4055.94 um die (4,113,686 um2), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
@@ -40,6 +40,10 @@ The figures below are route 19's, which is release 1.0, commit cff8d71 (runs/sig
 
 ## Status
 
+The RTL at HEAD mends five defects of release 1.0 (design review P35 to P39): a user whose fingers end windows n and n + 1 on one event lost symbols, a late finger result could land in the symbol that had just taken over its accumulator, a code change could complete while a window below its first number still waited in a crowded lane, `reg_ack` could rise during a core reset and fall with `reg_req` high, and a register port reset could pulse the payload load enable. Each has a test, in the bench or in `make cdc-reset-test`, that failed on release 1.0's RTL and passes on HEAD's; the bench still has twelve runs, and coverage and mutants pass in CI. The interface and the specification now also state the overflow spacing, the fill count, the `H_INIT` of a restart, the lane waits and large delay moves where they had left a reader to guess.
+
+The mended RTL is not signed off. Its first layout, route 20, overflowed in global route across the row of the lane 1 and lane 2 weight macros (836, -2.075 ns), because repair buffers of no unit carried 64 nets of lane 1 across that row and back, on top of the 48 new member nets from the control unit to the combiner. The global placement stage now moves such buffers with their unit (design review P29), and route 21, which `make` builds, has no overflow at global route (-0.899 ns, TNS -49.2, against release 1.0's -0.940 ns, TNS -123.6). ROUTE21_STATUS (runs/closure_11.rst). The ECO rounds, the finish stage, the views and `make signoff` are still to be run on it, so the figures in the table, the views in views/ and runs/signoff.csv remain release 1.0's, and sign-off's `rebuilt` and `record` checks will differ from them until route 21 is signed off. `make finish-case` runs the finish stage on the fourth ECO round's database as built; it failed as expected on route 19 (commit cff8d71), and on route 21 it has not been run.
+
 Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. After the release, every one of those stages was built again from the release's scripts in checkouts of their own, and each database came out byte for byte equal to the one signed off: synthesis to global route from an empty build folder, the second to fifth ECO rounds from the first round's database (runs/closure_10.rst), and the route and first ECO stages from global route (runs/closure_9.rst). One build from an empty folder through the finish stage was not run in one piece; by the stage times of these rebuilds it takes about 5 hours at the thread counts of flow/flow.mk.
 
 Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.777 ns at the slow corner): the route stage repairs antennas before any hold, and the first three ECO rounds hold the clock trunk wires. The first sign-off run of route 19, through its third ECO round (commit 93d0c29), failed `routing` and `drc` on five spacing misses at a held trunk wire (design review P33); the fourth ECO round repairs the routing with the trunk wires read by their rule, and the fifth repairs the hold that this cost.
@@ -47,7 +51,6 @@ Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.
 Still open, with their causes:
 
 - Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 19 they did not (`routing` and `drc` pass, runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
-- Repair buffers across the macros: traced to the global placement stage, whose timing-driven pass keeps its repair buffers, while the band assignment moves only the cells of each unit (design review P29). Of four changes tried in closure pass 8, moving the groups of cells of no unit that serve one unit, joined through repeaters, with that unit gave the best placement and global route (-0.823 ns, TNS -67.3, against -0.940 ns, TNS -123.6; detours over 300 um 55 against 183), but -1.227 ns after detailed routing against -1.257 ns; it is recorded in runs/closure_8.rst and not in the flow.
 - Setup is met by 7 ps and hold by 23 ps on route 19 (17 ps and 51 ps on route 18).
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
@@ -56,7 +59,11 @@ Other open items and known weaknesses:
 
 - `make -n signoff` runs `signoff run` in full, since the recipe calls `$(MAKE)` and make then runs it even with `-n`; the own checks are only printed.
 - The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
-- Mutant survivors 10, 12, 22, 94, 102, 103 and 109 are listed with their reasons in runs/mutants.rst; 103 is proved equivalent on the control unit (`make proofs`, in CI), and 102 and 109 act only in cycles that the specification leaves free. Survivor 10 (`ack_taken` stuck at 0) also survives the bench case that resets the register port while a served read waits for `reg_ack`.
+- Mutant survivors at HEAD are 12, 23, 95, 97, 104 and 107, listed with their reasons in runs/mutants.rst; 97 (on the combiner) and 107 (on the control unit) are proved equivalent by `make proofs`, in CI, and 104 acts only in cycles that the specification leaves free.
+- A core reset that falls inside the setup window of the `cfg_clk` edge at which `reg_ack` rises can leave `reg_ack` and `reg_rdata` with different decisions, because the reset clears the return synchronizer at once and `reg_rdata` must change in the cycle in which `reg_ack` rises (design review P38). No test covers it. An acknowledged write is performed again if `rst_n` is low for less than one `clk` cycle, which the interface excludes.
+- The tests of the core reset inside an access and of mutant 29 rely on timing inside the design that the bench cannot see (when the request is taken and the done flag set, and two write events one cycle apart). They were checked once with probes that reached inside the design; a later change of latency could make them pass without reaching those cycles.
+- The bench matches a soft word to its expected entry by a 4-bit symbol number, looking up to 8 entries ahead, so it could pair a word with the wrong entry.
+- The reference model completes a code change at the window end and performs a held second code write then, while the RTL also waits for every pending window below the switch. Above the nominal rate in a crowded lane the two can give a held second write different first symbols; no vector does that.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
 - The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passed it in closure pass 8's trials; the step now adds every signal net without a wire, seen only on those trials' databases.
 - The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
@@ -67,7 +74,7 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 
 | command | what it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: model unit tests, `make proofs` (the control-unit proof of mutant 103 passes and its broken case fails), vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
+| `make ci` (run by `.ci/run`) | the test command: model unit tests, `make proofs` (the proofs of mutants 107 on the control unit and 97 on the combiner pass and their broken cases fail), vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |

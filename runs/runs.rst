@@ -573,3 +573,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,752,900
      - signoff.rst, closure_10.rst
+   * - route 20
+     - the RTL that mends design review P35 to P39, from synthesis; global route with its repairs; detailed routing stopped after its first 20 iterations (1,954 violations), since global route had overflowed
+     - -2.075
+     - -78.3
+     - -0.049 fast
+     - 836
+     - 1,954 (detailed route)
+     - 1,807,375
+     - closure_11.rst
+   * - route 21 (global route)
+     - route 20's synthesis, global placement that moves groups of cells of no unit with their unit (design review P29), placement, tree, global route with its repairs
+     - -0.899
+     - -49.2
+     - +0.015 fast
+     - 0
+     -
+     - 1,796,849
+     - closure_11.rst

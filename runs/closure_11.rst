@@ -1,0 +1,83 @@
+Closure pass 11
+===============
+
+This pass lays out the RTL that mends five defects of release 1.0 (design review P35 to P39). The RTL changes the control unit, the combiner and the register crossing, so every stage is built again from synthesis. The build folder was empty at the start, and each build ran at the flow's own thread counts (4 for placement, tree and global route, 12 for the routing stages). Setup figures are at the slow corner and hold at the fast corner unless a corner is named.
+
+The mended RTL
+--------------
+
+- P35: the control unit sorts an event's window ends into n and n + 1 a cycle after the event and sends two member strobes a user (``member``, ``member_next``); the combiner finds or opens an accumulator for each.
+- P36: the combiner masks a registered token match with the allocation of its cycle.
+- P37: a code change completes only once no window of the user below ``n_new`` is pending.
+- P38: the core reset clears the return synchronizer of the register crossing through a reset synchronizer of its own on ``cfg_clk``; an acknowledge holds until ``reg_req`` falls, and the request to the core drops once acknowledged.
+- P39: the payload load enable of the register crossing is a flop that the port reset clears.
+
+Each defect has a test that failed on release 1.0's RTL and passes on the mended RTL: sections of the ``same_chip``, ``backpressure``, ``code_change`` and ``core_reset`` runs, and ``make cdc-reset-test`` for P39 (doc/design_review.rst gives each). The bench still has twelve runs. ``make ci-function`` on the merged RTL and tests gave, from ``signoff run --only lock,design,bench,coverage,mutants``::
+
+    PASS  bench        16 of 16 items passed, 33 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 367 s
+    figures: bench_soft_symbols_per_kcycle=13.714 bench_latency_cycles_max=175
+
+with lines 99.6%, branches 99.2%, and 27 of 30 and 16 of 20 mutants. runs/mutants.rst has the later run, after a test for mutant 29 and a proof for mutant 97 (28 of 30, 16 of 20). Synthesis gives 119,100 cells against release 1.0's 115,527.
+
+Placement: the code-write hold
+------------------------------
+
+The first placement of the mended RTL read -1.127 ns (TNS -89.2 at the end of the placement repair), with 337 failing endpoints in the control unit. A probe grouped the failing paths by the nets at their ends: 343 started at ``u_control/event_advanced`` and ended at ``current_code``, ``next_code``, ``code_switch``, the table registers and the crossing's ``read_data``. The code-write hold (``user_busy``, a code write waits while its user's window ends are sorted) was the OR of six ``event_advanced`` bits, and it sat in front of ``core_done``, which enables every register write::
+
+    u_control/_55474_/Q (event_advanced[37]) ... u_control/_29773_/Y (sg13g2_nand4_1)  0.944 ns, 1.046 ns slew
+    ... u_control/_54052_/D (status[3])                                             slack -1.127
+
+The hold is now a register of its own, loaded from the window ends of the event (commit 6cc832f), which changes no behaviour. The rebuilt placement read -0.524 ns (TNS -6.16), with its worst path from ``u_combiner/member_next`` to the gap flags, and the tree stage -0.487 ns (TNS -1.0) with hold met (+0.047 ns). Route 18's placement and tree stage had read -0.354 ns (TNS -17.2) and -0.883 ns (TNS -11.0).
+
+Global route: the weight macros of lanes 1 and 2
+------------------------------------------------
+
+Route 20's global route ended with overflow, where route 18's and 19's had none::
+
+    Metal2          423367        232645           54.95%             0 /  1 / 375
+    Metal4          711236        241054           33.89%             0 /  4 / 590
+    Total          2484026        999009           40.22%             5 /  6 / 1028
+    global route: setup slow -3.514 ns (tns -491.7), hold slow 0.174, typ 0.090, fast 0.007 ns
+    routed again: setup slow -2.075 ns (tns -78.3), hold slow 0.124, typ 0.024, fast -0.049 ns
+    global route: overflow 836 in 825 congested places
+
+959 of the 1,013 congested places are vertical, and all but four lie between y 1,720 and 2,060 um, the row of the lane 1 and lane 2 weight macros (y 1,741 to 2,045 um, x 221 to 924 um). A probe counted 644 signal nets with pins on both sides of that row on the tree stage's database. 64 of them are detours: a lane 1 flop's output goes through a repair buffer of no unit placed south of the row and comes back north to its loads (``place43162`` at y 1,712 um between ``g_lane[1].u_lane/_12268_`` and ``_15327_`` at y 2,068 um). The mended RTL adds 48 more crossing nets, ``member_next`` from the control unit in the north band to the combiner in the back band. The worst paths at global route are lane 1's (-2.075 ns, ``g_lane[1].u_lane/_15185_`` to ``_15341_``), where those detours lie.
+
+The detour buffers are design review P29. Closure pass 8 left a candidate fix out of the flow (build b4 there): the global placement stage moves each group of cells of no unit, joined through repeaters, whose unit neighbours all belong to one unit, with that unit. It was tried again here, from route 20's global placement input (trial t1 below).
+
+Trial t1, then route 21: the group move in the flow
+---------------------------------------------------
+
+Trial t1 ran closure pass 8's change to flow/gplace.tcl, as recorded there, on route 20's synthesis, floorplan and grid, in a checkout and build folder of its own. The timing-driven pass had spread lane 1 from y 1,433 to 2,266 um, across the macro row, before the band assignment squeezed it into 2,055 to 2,666 um::
+
+    band lanes01  g_lane\[1\]     11729 cells from  1433.5- 2266.5 um into  2055.2- 2666.5 um
+    cells of no unit: 1938 in 1129 groups; 779 moved with their unit, 1159 in groups between units left in place
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route 20
+     - t1 (route 21)
+   * - placement
+     - -0.524 ns (TNS -6.16)
+     - -0.254 ns (TNS -0.29)
+   * - tree
+     - -0.487 ns (TNS -1.0), hold +0.047 ns
+     - +0.029 ns, hold +0.047 ns
+   * - nets across the lane 1 and lane 2 weight macros (tree stage)
+     - 644, 64 of them detours
+     - 562, none a detour
+   * - global route, before its repair
+     - -3.514 ns (TNS -491.7), overflow 1,028
+     - -2.497 ns (TNS -176.2), overflow 0
+   * - global route, after its repair
+     - -2.075 ns (TNS -78.3), hold -0.049 ns, overflow 836
+     - -0.899 ns (TNS -49.2), hold +0.015 ns, overflow 0
+   * - global route stage's time
+     - 52 minutes
+     - 19 minutes
+
+Release 1.0's route 18 read -0.940 ns (TNS -123.6) with no overflow at the same point. Route 20's detailed routing, started before t1 had reached global route, ended its first 20 iterations with 1,954 violations (route 19: 0) and was stopped there. The change is now in the flow (commit 7321e1c), and t1's databases from global placement to global route were taken as route 21's, since the committed script is the one t1 ran; `make` took them by their content stamps and went on with the route stage.

@@ -3,6 +3,8 @@ Moab-MUD integration notes
 
 These notes are for the chip team that places ``moab_mud``. The block is one hard macro for IHP SG13G2. The chip places four instances side by side in a row, each serving 8 users, and chains their sample buses from west to east.
 
+The views in views/ and the layout figures below are those of release 1.0 (route 19). The RTL after it mends five defects (design review P35 to P39) with the same ports and pins, and changes what the register port does across a core reset (Moab-MUD interface, Resets and the register port). Its layout is not yet signed off, and the views will be rebuilt from it.
+
 Placement and abutment
 ----------------------
 

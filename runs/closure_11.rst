@@ -81,3 +81,31 @@ Trial t1 ran closure pass 8's change to flow/gplace.tcl, as recorded there, on r
      - 19 minutes
 
 Release 1.0's route 18 read -0.940 ns (TNS -123.6) with no overflow at the same point. Route 20's detailed routing, started before t1 had reached global route, ended its first 20 iterations with 1,954 violations (route 19: 0) and was stopped there. The change is now in the flow (commit 7321e1c), and t1's databases from global placement to global route were taken as route 21's, since the committed script is the one t1 ran; `make` took them by their content stamps and went on with the route stage.
+
+Route 21: detailed routing and the first ECO round
+--------------------------------------------------
+
+The route stage converged (``Number of violations = 0`` after its routing and after each antenna round) and left 2 antenna nets (build/flow/route.log)::
+
+    antennas after routing: 178 nets
+    antennas after repair round 1: 6 nets
+    antennas after repair round 2: 3 nets
+    antennas after repair round 3: 2 nets
+
+The first ECO round held the ten wires with a non-default rule (the nine clock trunk nets and one more tree net), found none without a wire, and started from ``routed: setup slow -0.681 ns (tns -23.9), hold slow 0.125, typ 0.031, fast -0.026 ns``, against route 18's and 19's -1.257 ns (TNS -59.1). It changed 295 cells and 788 nets, with 0 detailed route violations, 1 antenna net and no open net::
+
+    eco_cells 295
+    eco_nets 788
+    droute_violations 0
+    antenna_nets 1
+
+A clock report (scripts/clock_report.tcl) run by a probe on a copy of the first round's database, in a folder of its own, passed at both corners::
+
+    clock report: worst setup slack -0.167 ns, u_control/_55274_/Q -> u_control/_52137_/D
+    clk      sinks 12008 (12 SRAM pins)  insertion 2.525 ns  skew 0.450 ns  earliest 2.075 ns
+    ports    sinks    37  spread 0.012 ns  from 2.440 to 2.452 ns
+    clock_report: passed
+    (fast) clock report: worst hold slack 0.047 ns, u_channel_est/_32191_/Q -> u_channel_est/_30943_/SCD
+    (fast) clk      sinks 12008 (12 SRAM pins)  insertion 1.198 ns  skew 0.243 ns  earliest 0.955 ns
+
+Route 19 read -0.571 ns of setup after its first ECO round.

@@ -594,7 +594,7 @@ Every run that decided something, newest last. Setup figures are at the slow cor
    * - route 21 (first ECO round)
      - route stage (0 violations, 2 antenna nets), first ECO round on extracted parasitics (295 cells, 788 nets, 1 antenna net, no open net); clock report passes at both corners (probe)
      - -0.167
-     -
+     - -0.6
      - +0.047 fast
      - 0
      - 0

@@ -109,3 +109,17 @@ A clock report (scripts/clock_report.tcl) run by a probe on a copy of the first 
     (fast) clk      sinks 12008 (12 SRAM pins)  insertion 1.198 ns  skew 0.243 ns  earliest 0.955 ns
 
 Route 19 read -0.571 ns of setup after its first ECO round.
+
+Route 21: the second ECO round
+------------------------------
+
+The second ECO round started from the first's extraction and moved 12 repair buffers towards their drivers, added 10 drive buffers, repaired hold (one endpoint), routed 102 nets again and repaired the 4 antenna nets this left (build/flow/eco2.log)::
+
+    eco2 start: setup slow -0.167 ns (tns -0.6), hold slow 0.155, typ 0.113, fast 0.047 ns
+    after repair: setup slow 0.023 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.051 ns
+    eco2: antennas after repair round 1: 0 nets
+    eco2: open nets after round 0: 0
+    eco2 routed, round 0: setup slow -0.130 ns (tns -0.3), hold slow 0.155, typ 0.113, fast 0.047 ns
+    detailed route: 0 violations
+
+Route 19 read -0.296 ns (TNS -2.1) after its second round.

@@ -600,3 +600,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_11.rst
+   * - route 21 (second ECO round)
+     - second ECO round (12 buffers moved, 10 drive buffers, 102 nets routed again, no antenna or open net)
+     - -0.130
+     - -0.3
+     - +0.047 fast
+     - 0
+     - 0
+     -
+     - closure_11.rst

@@ -92,7 +92,7 @@ The route stage converged (``Number of violations = 0`` after its routing and af
     antennas after repair round 2: 3 nets
     antennas after repair round 3: 2 nets
 
-The first ECO round held the ten wires with a non-default rule (the nine clock trunk nets and one more tree net), found none without a wire, and started from ``routed: setup slow -0.681 ns (tns -23.9), hold slow 0.125, typ 0.031, fast -0.026 ns``, against route 18's and 19's -1.257 ns (TNS -59.1). It changed 295 cells and 788 nets, with 0 detailed route violations, 1 antenna net and no open net::
+The first ECO round held the ten wires with a non-default rule (the nine clock trunk nets and one more tree net), found none without a wire, and started from ``routed: setup slow -0.681 ns (tns -23.9), hold slow 0.125, typ 0.031, fast -0.026 ns``, against route 18's -1.257 ns (TNS -59.1) and route 19's -1.184 ns. It changed 295 cells and 788 nets, with 0 detailed route violations, 1 antenna net and no open net::
 
     eco_cells 295
     eco_nets 788
@@ -122,4 +122,4 @@ The second ECO round started from the first's extraction and moved 12 repair buf
     eco2 routed, round 0: setup slow -0.130 ns (tns -0.3), hold slow 0.155, typ 0.113, fast 0.047 ns
     detailed route: 0 violations
 
-Route 19 read -0.296 ns (TNS -2.1) after its second round.
+Routes 18 and 19 read -0.296 ns (TNS -2.1) and -0.176 ns after their second rounds (runs/closure_9.rst).

@@ -123,3 +123,16 @@ The second ECO round started from the first's extraction and moved 12 repair buf
     detailed route: 0 violations
 
 Routes 18 and 19 read -0.296 ns (TNS -2.1) and -0.176 ns after their second rounds (runs/closure_9.rst).
+
+Route 21: the third ECO round
+-----------------------------
+
+The third round took one round of sizing and hold repair, routed 30 nets again and left no antenna or open net (build/flow/eco3.log)::
+
+    eco3 start: setup slow -0.130 ns (tns -0.3), hold slow 0.155, typ 0.113, fast 0.047 ns
+    eco3 round 1, after repair: setup slow 0.030 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.051 ns
+    eco3 round 1, routed: setup slow 0.030 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.047 ns
+    eco3: round 1 routed: worst setup 0.030 ns, worst hold 0.047 ns over both modes
+    detailed route: 0 violations
+
+Route 19 read +0.006 ns after its third round. The fourth round (the routing checked with the trunk wires read by their rule, design review P33), the fifth, the finish stage, the views and sign-off are not yet run on route 21.

@@ -609,3 +609,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_11.rst
+   * - route 21 (third ECO round)
+     - third ECO round (one round of sizing and hold repair, 30 nets routed again, no antenna or open net)
+     - +0.030
+     - 0
+     - +0.047 fast
+     - 0
+     - 0
+     -
+     - closure_11.rst

@@ -135,4 +135,18 @@ The third round took one round of sizing and hold repair, routed 30 nets again a
     eco3: round 1 routed: worst setup 0.030 ns, worst hold 0.047 ns over both modes
     detailed route: 0 violations
 
-Route 19 read +0.006 ns after its third round. The fourth round (the routing checked with the trunk wires read by their rule, design review P33), the fifth, the finish stage, the views and sign-off are not yet run on route 21.
+Route 19 read +0.006 ns after its third round.
+
+Route 21: the fourth ECO round
+------------------------------
+
+As on route 19, the detailed router, run on the third round's routing with the trunk wires read by their rule, found spacing misses at the held trunk wires (28, against 46 on route 19) and repaired them, rewrote all ten wires with a non-default rule, and left four of them open, which the open net step routed again (build/flow/eco4.log)::
+
+    [INFO DRT-0199]   Number of violations = 28.
+    eco4: trunk wires changed by the repair: 10 clock_trunk_3_net clock_trunk_2_net clock_trunk_0_net clock_trunk_1_net clock_trunk_4_net net52920 net52918 net52919 net52921 net52922; without a wire: 0
+    eco4: open nets after round 0: 4 clock_trunk_4_net clock_trunk_3_net net52919 net52922
+    eco4: open nets after round 1: 0
+    eco4: antennas at the end: 0 nets
+    detailed route: 0 violations
+
+The fourth round does not time its result; the fifth round's start gives it.

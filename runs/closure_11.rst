@@ -150,3 +150,15 @@ As on route 19, the detailed router, run on the third round's routing with the t
     detailed route: 0 violations
 
 The fourth round does not time its result; the fifth round's start gives it.
+
+Route 21: the fifth ECO round
+-----------------------------
+
+The fourth round cost no hold on route 21, so the fifth round found nothing to repair (build/flow/eco5.log)::
+
+    eco5 start: setup slow 0.035 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.051 ns
+    eco5: worst hold over both modes 0.051 ns
+    eco5: antennas at the end: 0 nets
+    detailed route: 0 violations
+
+Route 19 had read -0.018 ns of hold at the fast corner at this point. The views and sign-off were not run on route 21 in this pass.

@@ -618,3 +618,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_11.rst
+   * - route 21 (fifth ECO round)
+     - fourth ECO round (28 spacing misses at the trunk wires repaired, 4 trunk nets routed again), fifth ECO round (nothing to repair)
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0
+     -
+     - closure_11.rst

@@ -161,4 +161,13 @@ The fourth round cost no hold on route 21, so the fifth round found nothing to r
     eco5: antennas at the end: 0 nets
     detailed route: 0 violations
 
-Route 19 had read -0.018 ns of hold at the fast corner at this point. The views and sign-off were not run on route 21 in this pass.
+Route 19 had read -0.018 ns of hold at the fast corner at this point.
+
+The finish stage then passed on route 21 (build/flow/final.log), and drew runs/layout.png::
+
+    finish: func worst setup at the slow corner 0.035 ns, u_input_stage/_1260_/Q -> u_control/_53888_/D
+    finish: func worst hold at the fast corner 0.051 ns, u_channel_est/_32191_/Q -> u_channel_est/_30943_/SCD
+    finish: shift worst hold at the fast corner 0.051 ns, u_channel_est/_32191_/Q -> u_channel_est/_30943_/SCD
+    finish: passed
+
+Route 21 was built in one ``make layout`` from route 20's synthesis, floorplan and grid and trial t1's global placement to global route, all from the committed scripts, at the flow's thread counts. ``make signoff``, the views and the own checks other than the probe's clock report were not run on it in this pass.

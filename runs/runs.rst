@@ -627,3 +627,12 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_11.rst
+   * - route 21
+     - finish stage: passed, worst setup and hold in ``func`` and ``shift`` at both corners; views and sign-off not run
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0
+     -
+     - closure_11.rst

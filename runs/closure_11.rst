@@ -170,4 +170,12 @@ The finish stage then passed on route 21 (build/flow/final.log), and drew runs/l
     finish: shift worst hold at the fast corner 0.051 ns, u_channel_est/_32191_/Q -> u_channel_est/_30943_/SCD
     finish: passed
 
-Route 21 was built in one ``make layout`` from route 20's synthesis, floorplan and grid and trial t1's global placement to global route, all from the committed scripts, at the flow's thread counts. ``make signoff``, the views and the own checks other than the probe's clock report were not run on it in this pass.
+Route 21 was built in one ``make layout`` from route 20's synthesis, floorplan and grid and trial t1's global placement to global route, all from the committed scripts, at the flow's thread counts. ``make clock-report`` on the finished database passed at both corners::
+
+    clk      sinks 12008 (12 SRAM pins)  insertion 2.524 ns  skew 0.412 ns  earliest 2.112 ns
+    ports    sinks    37  spread 0.011 ns  from 2.435 to 2.446 ns
+    clock_report: passed
+    (fast) clk      sinks 12008 (12 SRAM pins)  insertion 1.195 ns  skew 0.240 ns  earliest 0.954 ns
+    (fast) clock_report: passed
+
+``make signoff``, the views and the other own checks (scan shift, four-state simulation, floorplan and band checks on the final database, views checks) were not run on route 21 in this pass.

@@ -42,7 +42,7 @@ The figures below are route 19's, which is release 1.0, commit cff8d71, and so o
 
 The RTL at HEAD mends five defects of release 1.0 (design review P35 to P39): a user whose fingers end windows n and n + 1 on one event lost symbols, a late finger result could land in the symbol that had just taken over its accumulator, a code change could complete while a window below its first number still waited in a crowded lane, `reg_ack` could rise during a core reset and fall with `reg_req` high, and a register port reset could pulse the payload load enable. Each has a test, in the bench or in `make cdc-reset-test`, that failed on release 1.0's RTL and passes on HEAD's; the bench still has twelve runs, and coverage and mutants pass in CI. The interface and the specification now also state the overflow spacing, the fill count, the `H_INIT` of a restart, the lane waits and large delay moves where they had left a reader to guess.
 
-The mended RTL is not signed off. Its first layout, route 20, overflowed in global route across the row of the lane 1 and lane 2 weight macros (836, -2.075 ns), because repair buffers of no unit carried 64 nets of lane 1 across that row and back, on top of the 48 new member nets from the control unit to the combiner. The global placement stage now moves such buffers with their unit (design review P29), and route 21, which `make` builds, has no overflow at global route (-0.899 ns, TNS -49.2, against release 1.0's -0.940 ns, TNS -123.6). Route 21 has been built through the finish stage, which passed with setup met by 0.035 ns at the slow corner and hold by 0.051 ns at the fast corner in both modes, 0 detailed route violations, no antenna or open net, and `make clock-report` passing at both corners on the finished database (slow: insertion 2.524 ns, skew 0.412 ns; runs/closure_11.rst). The views and `make signoff` are still to be run on it, so the figures in the table, the views in views/ and runs/signoff.csv remain release 1.0's, and sign-off's `rebuilt` and `record` checks will differ from them until route 21 is signed off. `make finish-case` runs the finish stage on the fourth ECO round's database as built; it failed as expected on route 19 (commit cff8d71), and on route 21 it has not been run.
+The mended RTL is not signed off. Its first layout, route 20, overflowed in global route across the row of the lane 1 and lane 2 weight macros (836, -2.075 ns), because repair buffers of no unit carried 64 nets of lane 1 across that row and back, on top of the 48 new member nets from the control unit to the combiner. The global placement stage now moves such buffers with their unit (design review P29), and route 21, which `make` builds, has no overflow at global route (-0.899 ns, TNS -49.2, against release 1.0's -0.940 ns, TNS -123.6). Route 21 has been built through the finish stage, which passed with setup met by 0.035 ns at the slow corner and hold by 0.051 ns at the fast corner in both modes, 0 detailed route violations, no antenna or open net, and `make clock-report` passing at both corners on the finished database (slow: insertion 2.524 ns, skew 0.412 ns; runs/closure_11.rst). The views and `make signoff` are still to be run on it, so the figures in the table, the views in views/ and runs/signoff.csv remain release 1.0's, and sign-off's `rebuilt` and `record` checks will differ from them until route 21 is signed off. `make finish-case` runs the finish stage on the fourth ECO round's database as built and expects a hold miss. That miss was route 19's, and the case fails as it must at commit cff8d71. Route 21's fourth round meets hold (+0.051 ns at the fifth round's start), so there the case has no bad input; it was not run on route 21 and stays out of CI.
 
 Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. After the release, every one of those stages was built again from the release's scripts in checkouts of their own, and each database came out byte for byte equal to the one signed off: synthesis to global route from an empty build folder, the second to fifth ECO rounds from the first round's database (runs/closure_10.rst), and the route and first ECO stages from global route (runs/closure_9.rst). One build from an empty folder through the finish stage was not run in one piece; by the stage times of these rebuilds it takes about 5 hours at the thread counts of flow/flow.mk.
 

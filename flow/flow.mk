@@ -154,22 +154,26 @@ layout: $(FLOW_BUILD)/final.odb
 
 # FINISH CASE
 # The finish stage judges setup and hold at both corners in each mode. Its
-# bad input is the fourth ECO round's database of route 19, which misses hold
-# at the fast corner by 18 ps: the stage must fail on it with a timing line.
-# The case holds for that route only, since another route's fourth round
-# may meet hold.
+# bad input is the route stage's database, before any ECO round has repaired
+# timing: route 21's misses setup at the slow corner by 0.681 ns and hold at
+# the fast corner by 0.026 ns (runs/closure_11.rst). The stage must fail on
+# it with a setup line and a hold line. A route whose route stage met hold
+# would leave the hold half of the case without a bad input, and the case
+# then fails, so that this is seen.
 .PHONY: finish-case
 FINISH_CASE := $(FLOW_BUILD)/cases/finish
 
-finish-case: $(FLOW_BUILD)/eco4.odb
+finish-case: $(FLOW_BUILD)/route.odb
 	@rm -rf $(FINISH_CASE) && mkdir -p $(FINISH_CASE)
 	@ln -s $(abspath $<) $(FINISH_CASE)/eco5.odb
 	@if FLOW_BUILD=$(FINISH_CASE) FLOW_THREADS=4 $(OPENROAD) flow/finish.tcl > $(FINISH_CASE)/final.log 2>&1; then \
 	  echo "FAIL finish case: the stage passed"; exit 1; \
+	elif ! grep -q '^FAIL timing: func setup at the slow corner' $(FINISH_CASE)/final.log; then \
+	  echo "FAIL finish case: no setup miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
 	elif ! grep -q '^FAIL timing: func hold at the fast corner' $(FINISH_CASE)/final.log; then \
 	  echo "FAIL finish case: no hold miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
 	else \
-	  echo "ok   finish case: $$(grep -m1 '^FAIL timing' $(FINISH_CASE)/final.log)"; \
+	  grep '^FAIL timing' $(FINISH_CASE)/final.log | sed 's/^/ok   finish case: /'; \
 	fi
 
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \

@@ -280,7 +280,7 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
    * - P34
      - moderate
      - The finish stage judged placement, supply, routing, antennas, the GDS and the picture, but not timing. On route 19 it printed ``finish: passed`` on the fourth ECO round's database with hold at -0.018 ns at the fast corner (``u_channel_est/_30122_/D``), so only sign-off's ``slack`` would have found the miss.
-     - The finish stage (flow/finish.tcl) times setup and hold at the slow and the fast corner in ``func`` and in ``shift`` on its own extraction, and fails on any negative worst slack. ``make finish-case`` runs it on the fourth round's database of route 19, and the stage must fail there with a timing line.
+     - The finish stage (flow/finish.tcl) times setup and hold at the slow and the fast corner in ``func`` and in ``shift`` on its own extraction, and fails on any negative worst slack. It also fails on a pin over its Liberty slew or load limit (P40). ``make finish-case`` runs it on the route stage's database, on which it must fail with a setup, a hold and a slew line.
      - route 19 (runs/closure_10.rst): the stage failed on the fourth round's database in both modes (hold -0.018 ns at the fast corner) and passed on the fifth's
    * - P35
      - serious
@@ -307,3 +307,8 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - The payload flops loaded while ``!request && !ack_seen && !busy_seen``, a combination of two flops that the register port reset drives in opposite directions. If ``request`` fell before ``busy_seen`` rose, the enable pulsed, and a ``cfg_clk`` edge inside the pulse could load a payload that the master was changing while the core's synchronized request could still perform the access.
      - The load enable is a flop of its own (``idle``) that the port reset clears.
      - ``make cdc-reset-test``, a testbench of the crossing alone that forces one flop to see the reset late, in either order; its kept case with the old enable must fail (``make cdc-reset-cases``)
+   * - P40
+     - moderate
+     - The electrical repair of the ECO rounds (``repair_design``) left a pin over its Liberty limit on the extracted routing, and no stage before sign-off looked for one. The first round's report before its repair lists the pin; the repair works on its own wire estimates from the placement, which is taken to be why it was left (not traced further). Route 21's first sign-off failed ``electrical`` on ``u_sample_store/u_bank2/u_macro/A_ADDR[4]``: 0.671 ns of slew against the SRAM's 0.595 ns. Its driver, a ``sg13g2_buf_2`` north of the macro, reaches the pin on the macro's south edge by a 757 um wire round the macro's east end (0.155 pF).
+     - The fifth ECO round reads the pins over their slew and load limits from the timing report on its extraction, sizes each one's driver up within its family until the net has no miss and the slew is at most 90% of its limit, routes the changed nets, and stops if a miss is left after its rounds (flow/electrical.tcl). The finish stage fails on any such pin.
+     - route 21 (runs/closure_11.rst): the fifth round found the one miss on the fourth round's database and sized the driver to ``sg13g2_buf_4``; ``make finish-case`` fails on the route stage's database with the same pin and a macro output over its load limit

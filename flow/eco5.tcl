@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
+source [file dirname [info script]]/electrical.tcl
 
-# FIFTH ECO ROUND: HOLD AFTER THE TRUNK REPAIR
+# FIFTH ECO ROUND: HOLD AND ELECTRICAL MISSES AFTER THE TRUNK REPAIR
 # The fourth round (flow/eco4.tcl) routes clock trunk nets again, and the
 # clock arrivals move with them: on route 19 the finish stage read hold at
 # -0.018 ns at the fast corner after it (u_lane_array/_1242_/Q ->
@@ -10,7 +11,10 @@ source [file dirname [info script]]/eco_lib.tcl
 # own extraction, in both modes at every corner, and while hold is missed
 # repairs it, routes the changed nets, repairs antennas and checks open
 # nets, and times the result again, in two rounds at most. Setup is
-# reported with each round.
+# reported with each round. A pin over its Liberty slew or load limit on
+# the extraction has its driver sized up in the same rounds
+# (flow/electrical.tcl), and the stage stops if any such
+# miss is left at the end.
 #
 # The trunk wires are held FIXED here, as in the first three rounds. Left
 # ROUTED, the router stopped on one of them while it routed this round's
@@ -38,18 +42,33 @@ if {[catch {exec env EXTRACT_STAGE=eco4 openroad -exit -no_init [file dirname [i
 remove_fillers
 eco_hold_trunks FIXED
 estimate_parasitics -placement
-timing_read_parasitics $out/parasitics_eco4
+set parasitics $out/parasitics_eco4
+timing_read_parasitics $parasitics
 set worst_hold [eco_worst_hold]
 flow_constraints $::env(FLOW_SDC)
 eco_summary "eco5 start"
 puts [format "eco5: worst hold over both modes %.3f ns" $worst_hold]
+set misses [eco_electrical_misses]
+puts "eco5: electrical misses at the start: [llength $misses]"
+foreach miss $misses {
+  puts "eco5: electrical miss $miss"
+}
 
 set violations 0
-for {set round 1} {$worst_hold < 0.0 && $round <= 2} {incr round} {
+for {set round 1} {($worst_hold < 0.0 || [llength $misses]) && $round <= 2} {incr round} {
   global_route -start_incremental
   set before [eco_net_pins]
   set old_masters [eco_masters]
   flow_constraints $::env(FLOW_SDC)
+  if {[llength $misses]} {
+    puts "eco5 round $round: [llength [eco_size_drivers $misses 0.1]] drivers sized up"
+    # A cell resized outside the repair leaves the estimator with nets to
+    # update, and the hold repair then stops (EST-0104): the estimate is
+    # made again and the extraction read over it.
+    estimate_parasitics -placement
+    timing_read_parasitics $parasitics
+    flow_constraints $::env(FLOW_SDC)
+  }
   repair_timing -hold -hold_margin 0.05
   flow_constraints $::env(SHIFT_SDC)
   repair_timing -hold -hold_margin 0.05
@@ -64,11 +83,17 @@ for {set round 1} {$worst_hold < 0.0 && $round <= 2} {incr round} {
 
   # The open net check has just extracted the database as it stands.
   estimate_parasitics -placement
-  timing_read_parasitics $out/parasitics_eco5_routed
+  set parasitics $out/parasitics_eco5_routed
+  timing_read_parasitics $parasitics
   set worst_hold [eco_worst_hold]
   flow_constraints $::env(FLOW_SDC)
   eco_summary "eco5 round $round, routed"
   puts [format "eco5: round %d routed: worst hold %.3f ns over both modes" $round $worst_hold]
+  set misses [eco_electrical_misses]
+  puts "eco5: round $round routed: [llength $misses] electrical misses"
+}
+if {[llength $misses]} {
+  error "electrical misses left after the rounds: $misses"
 }
 file delete $out/eco5_routed.odb
 check_antennas -report_file $reports/eco5_antenna_end.rpt

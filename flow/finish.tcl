@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
+source [file dirname [info script]]/electrical.tcl
 
 # The constraints wait for the parasitics, so the checkpoint is read bare.
 set out $::env(FLOW_BUILD)
@@ -98,8 +99,14 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 3 > $reports/final_hold_fast.rpt
 # Setup and hold are judged at both corners in each mode: a negative worst
-# slack fails the stage, as it would fail sign-off's slack check.
+# slack fails the stage, as it would fail sign-off's slack check. So does a
+# pin over its Liberty slew or load limit (flow/electrical.tcl), as it
+# would fail sign-off's electrical check.
 proc judge_timing {mode} {
+  foreach miss [eco_electrical_misses] {
+    lassign $miss kind pin limit value
+    fail electrical [format "%s %s at %s is %s against %s" $mode $kind $pin $value $limit]
+  }
   foreach {corner side} {slow max slow min fast max fast min} {
     lassign [timing_worst $side $corner] slack from to
     set kind [dict get {max setup min hold} $side]

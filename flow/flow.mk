@@ -137,10 +137,10 @@ $(FLOW_BUILD)/eco4.digest: $(FLOW_BUILD)/eco3.odb FORCE
 	$(call digest,$< flow/eco4.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/eco5.digest: $(FLOW_BUILD)/eco4.odb FORCE
-	$(call digest,$< flow/eco5.tcl flow/eco_lib.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
+	$(call digest,$< flow/eco5.tcl flow/eco_lib.tcl flow/electrical.tcl flow/extract.tcl flow/opens.tcl flow/load.tcl flow/timing.tcl $(FLOW_SDC) $(SHIFT_SDC),ROUTING_LAYERS CLOCK_ROUTING_LAYERS GROUTE_ITERATIONS DROUTE_END_ITER ANTENNA_ITERATIONS)
 
 $(FLOW_BUILD)/final.digest: $(FLOW_BUILD)/eco5.odb FORCE
-	$(call digest,$< flow/finish.tcl flow/eco_lib.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
+	$(call digest,$< flow/finish.tcl flow/eco_lib.tcl flow/electrical.tcl flow/load.tcl flow/timing.tcl scripts/stream_gds.py scripts/layout_image.py $(FLOW_SDC) $(FLOW_LIBS))
 
 # The last stage also writes the netlist, the GDS and the picture, from a
 # script of its own name.
@@ -153,13 +153,15 @@ layout: $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/layout.png runs/layout.png
 
 # FINISH CASE
-# The finish stage judges setup and hold at both corners in each mode. Its
-# bad input is the route stage's database, before any ECO round has repaired
-# timing: route 21's misses setup at the slow corner by 0.681 ns and hold at
-# the fast corner by 0.026 ns (runs/closure_11.rst). The stage must fail on
-# it with a setup line and a hold line. A route whose route stage met hold
-# would leave the hold half of the case without a bad input, and the case
-# then fails, so that this is seen.
+# The finish stage judges setup and hold at both corners in each mode, and
+# the pins over their Liberty slew or load limits. Its bad input is the
+# route stage's database, before any ECO round has repaired it: route 21's
+# misses setup at the slow corner by 0.681 ns and hold at the fast corner by
+# 0.026 ns, and has one SRAM address pin over its slew limit
+# (runs/closure_11.rst). The stage must fail on it with a setup, a hold and
+# an electrical line. A route whose route stage met one of these would leave
+# that part of the case without a bad input, and the case then fails, so
+# that this is seen.
 .PHONY: finish-case
 FINISH_CASE := $(FLOW_BUILD)/cases/finish
 
@@ -172,8 +174,10 @@ finish-case: $(FLOW_BUILD)/route.odb
 	  echo "FAIL finish case: no setup miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
 	elif ! grep -q '^FAIL timing: func hold at the fast corner' $(FINISH_CASE)/final.log; then \
 	  echo "FAIL finish case: no hold miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
+	elif ! grep -q '^FAIL electrical: func slew at ' $(FINISH_CASE)/final.log; then \
+	  echo "FAIL finish case: no slew miss in its report"; tail -5 $(FINISH_CASE)/final.log; exit 1; \
 	else \
-	  grep '^FAIL timing' $(FINISH_CASE)/final.log | sed 's/^/ok   finish case: /'; \
+	  grep '^FAIL timing\|^FAIL electrical' $(FINISH_CASE)/final.log | sed 's/^/ok   finish case: /'; \
 	fi
 
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \

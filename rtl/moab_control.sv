@@ -330,7 +330,7 @@ module moab_control #(
       end
       for (int p = 0; p < 6; p++) begin
         logic [1:0] step;
-        step    = last_number[u * 6 + p][1:0] - reference[1:0];
+        step    = 2'(last_number[u * 6 + p]) - reference[1:0];
         up[p]   = event_advanced[u * 6 + p] && step == 2'd1;
         down[p] = event_advanced[u * 6 + p] && step == 2'd3;
       end

@@ -178,4 +178,57 @@ Route 21 was built in one ``make layout`` from route 20's synthesis, floorplan a
     (fast) clk      sinks 12008 (12 SRAM pins)  insertion 1.195 ns  skew 0.240 ns  earliest 0.954 ns
     (fast) clock_report: passed
 
-``make signoff``, the views and the other own checks (scan shift, four-state simulation, floorplan and band checks on the final database, views checks) were not run on route 21 in this pass.
+Route 21: the first sign-off
+----------------------------
+
+With the views built from this database and committed (commit 7248e7e), ``make signoff SIGNOFF_ARGS=--record JOBS=10`` (commit 5aa4fc6) gave SIGNOFF FAIL on one check, ``electrical``; every other check of ``signoff`` passed, ``routing``, ``drc`` and ``lvs`` among them::
+
+    FAIL  electrical   17 of 19 items passed, 204 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_sample_store/u_bank2/u_macro/A_ADDR[4] 0.6706 ns (at most 0.5952)
+            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_sample_store/u_bank2/u_macro/A_ADDR[4] 0.6706 ns (at most 0.5952)
+    SIGNOFF FAIL moab_mud (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+
+The own checks of that command were stopped in ``make views-check``: a file of the ECO stages had been edited while it ran, and the views' dependency on the final database started the first ECO round again in the build folder. The round was stopped during its extraction; its database and those after it were not written, and the first round's content stamp was put back as it had been.
+
+A probe on the finished database, with the flow's extraction, gave the same pin at 0.671 ns. Its driver, ``u_sample_store/u_bank2/place45674`` (``sg13g2_buf_2``, a placement repair buffer fed by a hold cell), stands at (721, 3366) um, north of the macro, whose address pins are on its south edge at y 3,113.7 um. The routed net runs east on Metal5 past the macro's east end (x 924 um), south on Metal4 and back west to the pin, 757 um and 0.155 pF; the driver's own output slew was 0.497 ns. The pin had been over its limit since the route stage: the first ECO round's report before its repair lists it (build/flow/reports/eco_electrical_before.rpt, 0.67 ns), and that round's ``repair_design``, which works on its own wire estimates from the placement, left it. No stage before sign-off looked at the extraction's electrical limits again (design review P40).
+
+With the driver replaced in the probe, on the same parasitics, the pin read 0.362 ns with ``sg13g2_buf_4``, 0.219 ns with ``sg13g2_buf_8`` and 0.153 ns with ``sg13g2_buf_16``.
+
+The fifth ECO round again: electrical misses
+--------------------------------------------
+
+The fifth round now also reads the pins over their Liberty slew and load limits from the timing report on its extraction, and while there are any, sizes each one's driver up within its family until the net has no miss and the slew is at most 90% of its limit, then routes the changed nets as for hold; it stops if a miss is left after its rounds. The finish stage fails on any such pin (flow/electrical.tcl, commit 4a42af7). A cell resized outside the repair left the estimator with nets to update, and the hold repair after it stopped with EST-0104 in a first trial; the estimate is now made again and the extraction read over it before the hold repair.
+
+``make layout`` ran the fifth round and the finish stage again on route 21's fourth round (build/flow/eco5.log, final.log)::
+
+    eco5 start: setup slow 0.035 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.051 ns
+    eco5: electrical misses at the start: 1
+    eco5: electrical miss slew {u_sample_store/u_bank2/u_macro/A_ADDR[4]} 0.5952 0.6706
+    electrical: u_sample_store/u_bank2/place45674 sg13g2_buf_2 -> sg13g2_buf_4
+    eco5_r1: 2 nets to route again
+    eco5 round 1, routed: setup slow 0.035 ns (tns 0.0), hold slow 0.155, typ 0.113, fast 0.051 ns
+    eco5: round 1 routed: 0 electrical misses
+    detailed route: 0 violations
+    finish: passed
+
+The two nets were routed with the trunk wires held, as the fifth round routes its hold cells (design review P33); sign-off's ``routing`` and ``drc`` judge them. ``make finish-case`` now runs the finish stage on the route stage's database, which must fail with a setup, a hold and a slew line; it did::
+
+    ok   finish case: FAIL electrical: func slew at u_sample_store/u_bank2/u_macro/A_ADDR[4] is 0.6700 against 0.5952
+    ok   finish case: FAIL electrical: func capacitance at u_lane_array/g_lane[2].u_lane/u_weights/u_macro/A_DOUT[9] is 0.0785 against 0.0640
+    ok   finish case: FAIL timing: func setup at the slow corner misses by 0.681 ns at u_control/_55238_/D
+    ok   finish case: FAIL timing: func hold at the fast corner misses by 0.026 ns at u_control/_54489_/SCD
+
+(and the same electrical and hold lines in ``shift``). The fifth round's check that no miss is left after its rounds was not seen to fail: its one miss was cleared in the first round.
+
+Route 21: the second sign-off and the four-state simulation
+-----------------------------------------------------------
+
+With the views built again and committed (commit 44eae48; three Liberty lines changed), the second ``make signoff SIGNOFF_ARGS=--record JOBS=10`` gave::
+
+    PASS  electrical   19 of 19 items passed, 209 s
+    PASS  routing      6 of 6 items passed, 609 s
+    PASS  drc          3 of 3 items passed, 2390 s
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+and every own check passed but one, the project's four-state simulation, ``make xcheck``: Icarus Verilog 13 would not elaborate one line of the control unit's window-number sorting, a two-bit part-select of an array word indexed by loop variables (``error: Array index expressions must be constant here``). The line now takes the same two bits by a size cast (commit 3d925be). Synthesis of the changed RTL, in a checkout of its own, gave a netlist byte for byte equal to route 21's (``cmp``), so no stage after synthesis was built again; ``make xcheck`` then passed (10 soft words and 5 reads checked) and ``make xcheck-cases`` failed on its bad input as it must.
+

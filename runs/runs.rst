@@ -636,3 +636,22 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0
      -
      - closure_11.rst
+   * - route 21, first sign-off
+     - views built; ``make signoff`` (5aa4fc6): SIGNOFF FAIL on ``electrical`` alone (one SRAM address pin at 0.671 ns against 0.595 ns); own checks stopped
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (drc passes)
+     - 1,801,570
+     - closure_11.rst
+   * - route 21 (fifth ECO round again)
+     - fifth ECO round with the electrical repair on the extraction (one driver sized up, 2 nets routed again, 0 misses left), finish stage passed; ``make signoff``: SIGNOFF PASS (30 checks), own checks pass but ``make xcheck``, which could not build the RTL
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (drc passes)
+     - 1,801,580
+     - closure_11.rst, signoff.rst
+

@@ -309,6 +309,6 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - ``make cdc-reset-test``, a testbench of the crossing alone that forces one flop to see the reset late, in either order; its kept case with the old enable must fail (``make cdc-reset-cases``)
    * - P40
      - moderate
-     - The electrical repair of the ECO rounds (``repair_design``) left a pin over its Liberty limit on the extracted routing, and no stage before sign-off looked for one. The first round's report before its repair lists the pin; the repair works on its own wire estimates from the placement, which is taken to be why it was left (not traced further). Route 21's first sign-off failed ``electrical`` on ``u_sample_store/u_bank2/u_macro/A_ADDR[4]``: 0.671 ns of slew against the SRAM's 0.595 ns. Its driver, a ``sg13g2_buf_2`` north of the macro, reaches the pin on the macro's south edge by a 757 um wire round the macro's east end (0.155 pF).
+     - The electrical repair of the ECO rounds (``repair_design``) left a pin over its Liberty limit on the extracted routing, and no stage before sign-off looked for one. The first round's report before its repair lists the pin, and a probe that repeated that repair on the route stage's database, with the extracted parasitics on the net, left the pin at 0.670 ns and its driver unchanged while it resized 128 cells and added 104 buffers elsewhere; why the repair passes over it was not traced. Route 21's first sign-off failed ``electrical`` on ``u_sample_store/u_bank2/u_macro/A_ADDR[4]``: 0.671 ns of slew against the SRAM's 0.595 ns. Its driver, a ``sg13g2_buf_2`` north of the macro, reaches the pin on the macro's south edge by a 757 um wire round the macro's east end (0.155 pF).
      - The fifth ECO round reads the pins over their slew and load limits from the timing report on its extraction, sizes each one's driver up within its family until the net has no miss and the slew is at most 90% of its limit, routes the changed nets, and stops if a miss is left after its rounds (flow/electrical.tcl). The finish stage fails on any such pin.
      - route 21 (runs/closure_11.rst): the fifth round found the one miss on the fourth round's database and sized the driver to ``sg13g2_buf_4``; ``make finish-case`` fails on the route stage's database with the same pin and a macro output over its load limit

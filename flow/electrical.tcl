@@ -3,10 +3,10 @@
 # so that the earlier rounds, whose databases are reused by content digest,
 # do not depend on them.
 #
-# The electrical repair of the first round (repair_design) judges nets on
-# its own wire estimate from the placement, not on the extraction, so a pin
-# that is over its Liberty limit only on the routed wires can stay. Route
-# 21's routed database had one, and the first four rounds left it:
+# The electrical repair of the first round (repair_design) can leave a pin
+# over its Liberty limit on the extracted routing; why was not traced
+# (design review P40). Route 21's routed database had one, and the first
+# four rounds left it:
 # u_sample_store/u_bank2/u_macro/A_ADDR[4] at 0.671 ns against the SRAM's
 # 0.595 ns, driven by a sg13g2_buf_2 north of the macro whose net runs
 # round the macro's east end to the pin on its south edge (757 um,

@@ -190,7 +190,7 @@ With the views built from this database and committed (commit 7248e7e), ``make s
 
 The own checks of that command were stopped in ``make views-check``: a file of the ECO stages had been edited while it ran, and the views' dependency on the final database started the first ECO round again in the build folder. The round was stopped during its extraction; its database and those after it were not written, and the first round's content stamp was put back as it had been.
 
-A probe on the finished database, with the flow's extraction, gave the same pin at 0.671 ns. Its driver, ``u_sample_store/u_bank2/place45674`` (``sg13g2_buf_2``, a placement repair buffer fed by a hold cell), stands at (721, 3366) um, north of the macro, whose address pins are on its south edge at y 3,113.7 um. The routed net runs east on Metal5 past the macro's east end (x 924 um), south on Metal4 and back west to the pin, 757 um and 0.155 pF; the driver's own output slew was 0.497 ns. The pin had been over its limit since the route stage: the first ECO round's report before its repair lists it (build/flow/reports/eco_electrical_before.rpt, 0.67 ns), and that round's ``repair_design``, which works on its own wire estimates from the placement, left it. No stage before sign-off looked at the extraction's electrical limits again (design review P40).
+A probe on the finished database, with the flow's extraction, gave the same pin at 0.671 ns. Its driver, ``u_sample_store/u_bank2/place45674`` (``sg13g2_buf_2``, a placement repair buffer fed by a hold cell), stands at (721, 3366) um, north of the macro, whose address pins are on its south edge at y 3,113.7 um. The routed net runs east on Metal5 past the macro's east end (x 924 um), south on Metal4 and back west to the pin, 757 um and 0.155 pF; the driver's own output slew was 0.497 ns. The pin had been over its limit since the route stage: the first ECO round's report before its repair lists it (build/flow/reports/eco_electrical_before.rpt, 0.67 ns), and that round's ``repair_design`` left it. A probe repeated the first round's steps up to and with that repair on the route stage's database (its own extraction, the placement estimate with the SPEF read over it, as flow/eco.tcl does): the pin read 0.670 ns before and after, with its driver still ``sg13g2_buf_2``, while the repair reported 239 slew violations found, 128 cells resized and 104 buffers inserted. Why it passes over this pin was not traced. No stage before sign-off looked at the extraction's electrical limits again (design review P40).
 
 With the driver replaced in the probe, on the same parasitics, the pin read 0.362 ns with ``sg13g2_buf_4``, 0.219 ns with ``sg13g2_buf_8`` and 0.153 ns with ``sg13g2_buf_16``.
 
@@ -232,3 +232,8 @@ With the views built again and committed (commit 44eae48; three Liberty lines ch
 
 and every own check passed but one, the project's four-state simulation, ``make xcheck``: Icarus Verilog 13 would not elaborate one line of the control unit's window-number sorting, a two-bit part-select of an array word indexed by loop variables (``error: Array index expressions must be constant here``). The line now takes the same two bits by a size cast (commit 3d925be). Synthesis of the changed RTL, in a checkout of its own, gave a netlist byte for byte equal to route 21's (``cmp``), so no stage after synthesis was built again; ``make xcheck`` then passed (10 soft words and 5 reads checked) and ``make xcheck-cases`` failed on its bad input as it must.
 
+
+Route 21: sign-off
+------------------
+
+The third ``make signoff SIGNOFF_ARGS=--record JOBS=10``, at commit 3d925be, ran synthesis again (the same netlist), took every later stage by its content stamp and gave SIGNOFF PASS (30 checks) with every own check passing, the four-state simulation among them (runs/signoff.rst, Route 21). Setup is met by 0.035 ns and hold by 0.051 ns, against release 1.0's 0.007 ns and 0.023 ns.

@@ -21,6 +21,8 @@ ci-function:
 	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory cdc-reset-test
 	$(MAKE) --no-print-directory cdc-reset-cases
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-cases
 	$(MAKE) --no-print-directory vectors
 	git diff --exit-code --stat -- tests/cases
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)

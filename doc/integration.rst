@@ -3,7 +3,7 @@ Moab-MUD integration notes
 
 These notes are for the chip team that places ``moab_mud``. The block is one hard macro for IHP SG13G2. The chip places four instances side by side in a row, each serving 8 users, and chains their sample buses from west to east.
 
-The views in views/ and the layout figures below are those of release 1.0 (route 19). The RTL after it mends five defects (design review P35 to P39) with the same ports and pins, and changes what the register port does across a core reset (Moab-MUD interface, Resets and the register port). Its layout is not yet signed off, and the views will be rebuilt from it.
+The views in views/ and the layout figures below are those of route 21, the signed-off layout of the RTL that mends five defects of release 1.0 (design review P35 to P39). It has the same ports and pins as release 1.0, and changes what the register port does across a core reset (Moab-MUD interface, Resets and the register port).
 
 Placement and abutment
 ----------------------
@@ -20,7 +20,7 @@ Keep-outs
 
 - Metal1 to TopMetal1 are the block's own over the whole die: the chip routes nothing on them over the block, and its obstructions in the LEF say so. TopMetal2 is the chip's.
 - Two instances abut with no gap and no halo. Their sample pins meet on Metal3 at the shared edge, and nothing else of the block stands in the outer 10 um but its supply straps, which end 10.7 um inside the north and south edges, and its north and south pins.
-- The abutment is judged for timing and for pin geometry (below), and ``scripts/check_seam.py`` checks the seam itself: it puts the block's shapes near its east edge against those near its west edge, one block width further east, and runs each layer's minimum spacing rule from the kit's rule table, from NWell to TopMetal1, on the pair. On route 19 nothing across the seam breaks a rule (14 layers, runs/closure_10.rst), and its bad input, the second instance 0.3 um north, fails on Metal3. ``scripts/seam_drc.py`` then runs the kit's whole DRC deck (density left out, since fill is the chip's) on a 15 um strip from each side of the seam, alone and together, and fails on any marker that only the pair has: on route 19 there is none, and the same bad input gives 37 markers of M3.b (runs/closure_10.rst). Density across the seam and a DRC run of two whole abutted instances were not checked; the block's DRC is clean on its own (runs/signoff.rst).
+- The abutment is judged for timing and for pin geometry (below), and ``scripts/check_seam.py`` checks the seam itself: it puts the block's shapes near its east edge against those near its west edge, one block width further east, and runs each layer's minimum spacing rule from the kit's rule table, from NWell to TopMetal1, on the pair. On route 21 nothing across the seam breaks a rule (14 layers, runs/signoff.rst), and its bad input, the second instance 0.3 um north, fails on Metal3. ``scripts/seam_drc.py`` then runs the kit's whole DRC deck (density left out, since fill is the chip's) on a 15 um strip from each side of the seam, alone and together, and fails on any marker that only the pair has: on route 21 there is none, and the same bad input fails on M3.b (runs/signoff.rst). Density across the seam and a DRC run of two whole abutted instances were not checked; the block's DRC is clean on its own (runs/signoff.rst).
 
 Clocks and resets
 -----------------
@@ -33,7 +33,7 @@ Clocks and resets
      - notes
    * - ``clk``
      - 140 MHz
-     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 19 it is 2.64 ns at the slow and 1.32 ns at the fast corner (extracted, runs/closure_9.rst), with the sample port registers at 2.546 to 2.559 ns and 1.187 to 1.195 ns, which the chip's spine must match
+     - the chip's core spine; the block's insertion delay is targeted at 2.7 ns or less to match it. On route 21 it is 2.52 ns at the slow and 1.20 ns at the fast corner (extracted, runs/signoff.rst), with the sample port registers at 2.435 to 2.446 ns and 1.128 to 1.134 ns, which the chip's spine must match
    * - ``cfg_clk``
      - 50 MHz
      - asynchronous to ``clk``; the block synchronizes every crossing itself
@@ -89,7 +89,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps: 39 vertical straps, 3.2 um wide, from y = 10.7 um to 4045.2 um, at a pitch of 50.4 um for each net, ``VSS`` at x = 20.48 um and ``VDD`` at x = 45.68 um first and alternating every 25.2 um (19 ``VDD`` and 20 ``VSS`` straps, as in views/moab_mud.lef). Below them the block's own grid reaches down to the standard-cell rails and, through Metal5 stripes, to the SRAMs' Metal4 supply pins. The chip feeds the block from its TopMetal2 grid: horizontal TopMetal2 straps of each net across the block, joined by TopVia2 to every TopMetal1 strap of the same net that they cross. The block does not care at which height the TopMetal2 straps run.
 
-The static IR drop inside the block, from sign-off's ``ir`` with ideal supplies on all TopMetal1 straps, is 0.103% (1.23 mV) on ``VDD`` and 0.092% (1.10 mV) on ``VSS`` against 3% per rail (release 1.0, runs/signoff.rst). The drop of the chip's own grid down to the TopMetal1 straps comes on top and was not analyzed. The block's power at the typical corner is 132.45 mW by sign-off's ``power`` (an estimate, see below).
+The static IR drop inside the block, from sign-off's ``ir`` with ideal supplies on all TopMetal1 straps, is 0.083% (0.999 mV) on ``VDD`` and 0.060% (0.723 mV) on ``VSS`` against 3% per rail (route 21, runs/signoff.rst). The drop of the chip's own grid down to the TopMetal1 straps comes on top and was not analyzed. The block's power at the typical corner is 133.89 mW by sign-off's ``power`` (an estimate, see below).
 
 Metal density and fill
 ----------------------
@@ -136,7 +136,7 @@ The parasitics are extracted once from the final database with the kit's rules a
 LEF abstract
 ~~~~~~~~~~~~
 
-The abstract has the die size, every signal pin on its edge (Metal2 on the north and south edges, Metal3 for the sample bus), and ``VDD`` and ``VSS`` as the TopMetal1 straps. The obstructions on Metal1 to Metal5 and TopMetal1 are the tool's default outline of each layer's shapes, which keeps the file at 0.6 MB (the shapes themselves gave 202 MB). On route 19 the obstructions cover about 69% of the die on Metal5, 88% on Metal4 and 92% to 94% on the other layers (the rectangles of views/moab_mud.lef summed, overlaps counted twice). On TopMetal1 it spans the whole strap field, so the chip should take TopMetal1 over the block as used. TopMetal2 is left free.
+The abstract has the die size, every signal pin on its edge (Metal2 on the north and south edges, Metal3 for the sample bus), and ``VDD`` and ``VSS`` as the TopMetal1 straps. The obstructions on Metal1 to Metal5 and TopMetal1 are the tool's default outline of each layer's shapes, which keeps the file at 0.6 MB (the shapes themselves gave 202 MB). On route 21 the obstructions cover about 69% of the die on Metal5, 87% on Metal4 and 91% to 94% on the other layers (the rectangles of views/moab_mud.lef summed, overlaps counted twice). On TopMetal1 it spans the whole strap field, so the chip should take TopMetal1 over the block as used. TopMetal2 is left free.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ If the clock of ``b`` arrives later than that of ``a`` by some offset, hold slac
 Results
 ~~~~~~~
 
-The figures below are from ``make views-check`` in ``make signoff`` on route 19 at release 1.0 (commit cff8d71, runs/signoff.rst), equal to those of the run before it on the same layout (runs/closure_9.rst).
+The figures below are from ``make views-check`` in ``make signoff`` on route 21 (commit 05db736, runs/signoff.rst).
 
 .. list-table:: Abutted pair
    :header-rows: 1
@@ -219,22 +219,22 @@ The figures below are from ``make views-check`` in ``make signoff`` on route 19 
      - latest clock-to-output
      - added uncertainty
    * - slow
-     - 3.914 ns
-     - 1.472 ns
-     - 3.947 ns
-     - 0.197 ns
+     - 3.933 ns
+     - 0.977 ns
+     - 3.807 ns
+     - 0.190 ns
    * - typical
-     - 5.075 ns
-     - 0.881 ns
-     - 2.497 ns
-     - 0.125 ns
+     - 5.091 ns
+     - 0.566 ns
+     - 2.410 ns
+     - 0.121 ns
    * - fast
-     - 5.707 ns
-     - 0.555 ns
-     - 1.693 ns
-     - 0.085 ns
+     - 5.730 ns
+     - 0.339 ns
+     - 1.624 ns
+     - 0.081 ns
 
-The clock of ``b`` may thus arrive from 3.91 ns before to 0.55 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
+The clock of ``b`` may thus arrive from 3.93 ns before to 0.34 ns after that of ``a``, with hold at the fast corner binding. The bad-input case offsets it by 1.0 ns.
 
 .. list-table:: Views against the routed database
    :header-rows: 1
@@ -244,17 +244,17 @@ The clock of ``b`` may thus arrive from 3.91 ns before to 0.55 ns after that of 
      - failed
      - largest difference that passed
    * - slow
-     - 935
+     - 936
      - 0
-     - 1.85% (capacitance of ``test_mode``)
+     - 1.78% (capacitance of ``test_mode``)
    * - typical
-     - 935
+     - 936
      - 0
-     - 1.89% (the same)
+     - 1.99% (the same)
    * - fast
-     - 935
+     - 936
      - 0
-     - 2.06% (the same)
+     - 2.05% (the same)
 
 Every figure agrees within the limit. On route 9, whose outputs left flops over long wires, the clock-to-output arcs of ``reg_rdata`` and ``reg_ack`` lay 30 to 90 ps (up to 9.5%) above the routed macro's; route 12 has a buffer at every port, and those misses are gone (runs/closure_3.rst). The sample pins of the LEF pass ``check_pins.py`` (37 pairs).
 
@@ -263,10 +263,10 @@ Estimates
 
 These figures rest on a model or a setting rather than on a measurement of the layout as the chip will see it:
 
-- Power (132.45 mW): sign-off's ``power`` reads activity from a simulation without cell delays, so glitch power is left out.
+- Power (133.89 mW): sign-off's ``power`` reads activity from a simulation without cell delays, so glitch power is left out.
 - IR drop: static, with ideal supplies on the TopMetal1 straps; the chip's grid and any dynamic drop are not in it.
 - Parasitics: the kit's extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. Fill is not in them.
 - The fast SRAM view is characterized at -55 C, the standard cells at -40 C.
-- The cell count of the specification (about 31,000) is an estimate; the design has 115,527 cells at synthesis (runs/trial_synthesis.rst).
+- The cell count of the specification (about 31,000) is an estimate; the design has 119,092 cells at synthesis by sign-off's count (route 21, runs/signoff.rst; runs/trial_synthesis.rst for the sizing).
 
-The Liberty views themselves are not estimates: both SRAMs have characterized views at every corner, and each view agrees with the routed macro within 2.06%.
+The Liberty views themselves are not estimates: both SRAMs have characterized views at every corner, and each view agrees with the routed macro within 2.05%.

@@ -237,3 +237,5 @@ Route 21: sign-off
 ------------------
 
 The third ``make signoff SIGNOFF_ARGS=--record JOBS=10``, at commit 3d925be, ran synthesis again (the same netlist), took every later stage by its content stamp and gave SIGNOFF PASS (30 checks) with every own check passing, the four-state simulation among them (runs/signoff.rst, Route 21). Setup is met by 0.035 ns and hold by 0.051 ns, against release 1.0's 0.007 ns and 0.023 ns.
+
+A comment of flow/electrical.tcl that gave a cause for the first round's miss was then corrected, since the probe above did not bear it out. This changed the fifth round's content stamp: ``make layout`` ran the fifth round and the finish stage again, and their database, netlist and DEF came out byte for byte equal to those signed off (``sha256sum``). The fourth ``make signoff``, at commit 05db736, gave the same verdict with every own check passing, and ``signoff run --release`` at that commit made it release 1.1 (runs/signoff.rst).

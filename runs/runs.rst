@@ -655,3 +655,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 1,801,580
      - closure_11.rst, signoff.rst
 
+   * - route 21 signed off
+     - one line of the control unit rewritten for Icarus (3d925be, the same netlist); ``make signoff``: SIGNOFF PASS (30 checks), every own check passes
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (drc passes)
+     - 1,801,580
+     - signoff.rst, closure_11.rst
+   * - release 1.1 (route 21)
+     - a comment of flow/electrical.tcl corrected, fifth ECO round and finish stage built again byte for byte equal (05db736); ``make signoff``: SIGNOFF PASS (30 checks), own checks pass; ``signoff run --release``: SIGNOFF PASS (31 checks)
+     - +0.035
+     - 0
+     - +0.051 fast
+     - 0
+     - 0 (drc passes)
+     - 1,801,580
+     - signoff.rst, closure_11.rst

@@ -1,6 +1,44 @@
 Sign-off runs
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 05db736: route 21's layout and views (below), with the RTL that mends design review P35 to P39. ``signoff run signoff/moab_mud.toml --release -j 5 --out build/signoff/release`` at that commit, on the build folder of the last run below and alongside it, gave::
+
+    SIGNOFF PASS moab_mud: 31 passed; not applicable: frozen, levels, faults
+
+``record`` passed with the release (17 items): every figure is in runs/signoff.csv and equals its recorded value. ``drc`` took 1,133 s in this run. An earlier release run at commit 71aa5cf, on the same layout before a comment of flow/electrical.tcl was corrected, also gave SIGNOFF PASS (31 checks). Documents were being edited in the working tree during both runs; no input of ``signoff`` or of the flow was.
+
+Route 21
+--------
+
+Route 21 is the layout of closure pass 11 (runs/closure_11.rst): the RTL that mends design review P35 to P39, built from synthesis with the global placement stage's group move (design review P29), the route stage, five ECO rounds (the fifth now also sizes up the drivers of pins over their Liberty limits on its extraction, design review P40) and the finish stage. Four runs of ``make signoff SIGNOFF_ARGS=--record JOBS=10`` were made on it, each with the views built from the same database and committed first, and signoff/pending empty:
+
+- commit 5aa4fc6: SIGNOFF FAIL on ``electrical`` alone, one SRAM address pin at 0.671 ns against 0.595 ns; its own checks were stopped (runs/closure_11.rst);
+- commit 44eae48, after the fifth round's repair: SIGNOFF PASS (30 checks), and every own check passed but ``make xcheck``, which could not build the RTL with Icarus Verilog;
+- commit 3d925be, with that line of the RTL rewritten (its netlist byte for byte equal): synthesis ran again and gave the same netlist, every later stage was taken by its content stamp, and the run gave SIGNOFF PASS (30 checks) with every own check passing;
+- commit 05db736, after a comment of flow/electrical.tcl was corrected: the fifth ECO round and the finish stage ran again, and their database, netlist and DEF came out byte for byte equal to those of the run before (``sha256sum``; the GDS differs in its header's time stamp and was not compared further). The run below.
+
+The verdict::
+
+    SIGNOFF PASS moab_mud: 30 passed; not applicable: frozen, levels, faults, record
+
+``drc`` took 2,599 s, ``lvs`` 1,157 s, ``rtl`` 1,152 s, ``ir`` 820 s and ``routing`` 735 s from the start of the run. ``record`` wrote the figures to runs/signoff.csv, the same as the third run's::
+
+    figures: bench_soft_symbols_per_kcycle=13.714 bench_latency_cycles_max=175 synth_cells=1.1909e+05
+      die_area_um2=4.1137e+06 core_area_um2=4.0094e+06 cell_area_um2=1.8016e+06 wire_length_um=6.9553e+06
+      power_mw=133.89 period_ns=7.14 setup_slack_ns=0.034878 hold_slack_ns=0.050678 timed_endpoints=57739
+      exceptions=20 excepted_endpoints=15766 max_delays_ns=81.42
+
+Setup is met by 35 ps at the slow corner and hold by 51 ps at the fast corner, as the finish stage read them. Other figures of the run (build/signoff/moab_mud/report.json): 87,794 logic cells (at most 93,000); coverage 99.556% of lines and 99.221% of branches; mutants 28 of 30 and 16 of 20, survivors 12, 23, 95, 97, 104 and 107 (runs/mutants.rst); the worst SRAM input slew 0.5635 ns against 0.5952 ns (``u_sample_store/u_bank3/u_macro/A_DIN[6]``); static IR drop 0.083% (0.999 mV) on ``VDD`` and 0.060% (0.723 mV) on ``VSS``; ``rtl`` rests 381 of 38,380 compare points on random cycles; DRC and LVS treat the SRAMs as black boxes, and density was not checked.
+
+The project's own checks in the same command all passed (the command's exit status 0):
+
+- Liberty views against the routed macro: 936 figures a corner, largest 1.78%, 1.99% and 2.05% at slow, typical and fast; pins 37 of 37 pairs; abutted pair setup 3.933 / 5.091 / 5.730 ns and hold 0.977 / 0.566 / 0.339 ns at slow / typical / fast; the seam of two abutted instances, 14 layers' spacing and the kit's deck on 15 um strips, with no marker only in the pair. The five bad-input cases fail as they must.
+- Clock report: slow corner insertion 2.524 ns, skew 0.412 ns, sample port spread 0.011 ns (2.435 to 2.446 ns); fast corner 1.195 ns, 0.240 ns, 0.006 ns (1.128 to 1.134 ns).
+- Scan shift through all five chains with two seeds; four-state simulation (10 soft words and 5 reads); floorplan check (utilization 0.548 at global placement); band check on the final database (0.05% of a unit's cell area outside its band at most, the control unit; pockets 61.1% against 59.1% for the rest of the north band).
+
 Release 1.0
 -----------
 

@@ -4,61 +4,62 @@ Moab-MUD is the uplink multiuser detector of a CDMA base-station receive chip, h
 
 ![layout](runs/layout.png)
 
-Route 21 (runs/closure_11.rst), the layout of the mended RTL at HEAD, not yet signed off, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
+Route 21 (runs/closure_11.rst), the signed-off layout of the RTL at HEAD, 1014 x 4056 um, drawn by the finish stage: the whole die with its units' cells and the eight SRAMs (left) and a routed window at the corner of a weight SRAM with Metal2 to Metal5 (right), supply straps outlined. runs/placement.png colours the units of route 12's placement (route 18's placement is route 13's and was not drawn), each held in its band; the pockets between the sample banks are no fuller than the rest of the north band.
 
 The design is specified in doc/specification.rst and doc/interface.rst, the verification plan is doc/verification.rst, the review of the plan and the later findings are doc/design_review.rst, and doc/integration.rst is for the chip team. Runs and their records are in runs/, listed in runs/runs.rst.
 
 ## Targets and results
 
-The figures below are route 19's, which is release 1.0, commit cff8d71, and so of release 1.0's RTL, which has the five defects that the RTL at HEAD mends (Status). Where HEAD's function checks give other figures, the row says so (runs/signoff.rst, runs/closure_9.rst, runs/closure_10.rst): route 18's placement, tree and global route, a route stage that repairs antennas, five ECO rounds and the finish stage. In a clean checkout of cff8d71, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS from `signoff` (30 checks passed), every own check in the same command passed, and runs/signoff.csv came out unchanged; `signoff run signoff/moab_mud.toml --release` at the same commit gave SIGNOFF PASS (31 checks). Rows without a run of their own are unchanged from earlier records. Route 18 (433c3b0) was the last layout before route 19 that `signoff` passed.
+The figures below are route 21's, the layout of the RTL at HEAD, from `make signoff SIGNOFF_ARGS=--record JOBS=10` at commit 05db736, which gave SIGNOFF PASS from `signoff` (30 checks passed) with every own check in the same command passing, and recorded runs/signoff.csv (runs/signoff.rst, Route 21). `signoff run signoff/moab_mud.toml --release` at the same commit gave SIGNOFF PASS (31 checks): commit 05db736 is release 1.1 (runs/signoff.rst, Release 1.1). Rows without a run of their own are unchanged from earlier records.
 
-| target | limit | measured on route 19 | run, commit |
+| target | limit | measured on route 21 | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.007 ns; recovery met | runs/signoff.rst, cff8d71 |
-| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.023 ns at the fast corner | as above |
-| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.007 ns equals sign-off's (+0.00724 ns) | runs/closure_9.rst |
+| core clock, setup at the slow corner, 5% OCV, 0.25 ns uncertainty | 7.14 ns, no negative slack | +0.035 ns; recovery met | runs/signoff.rst, 05db736 |
+| hold at every corner | no negative slack | met in `func` and `shift` at every corner, +0.051 ns at the fast corner | as above |
+| flow timing against sign-off | same worst paths, within 2% of the period | the finish stage's +0.035 ns and +0.051 ns equal sign-off's (+0.034878 ns, +0.050678 ns), on the same paths | runs/closure_11.rst |
 | soft symbols per 1000 cycles, sustained workload | at least 13.7 | 13.714, no drop, gap flag or error | sign-off `bench`, runs/signoff.rst |
 | longest window-to-soft-word latency | none, it shows the scheduling margin | 175 cycles | as above |
-| bench runs | 12 at most, under 40 s | 12 runs, about 4 s of simulation (HEAD: 4.5 s) | runs/mutants.rst |
-| coverage, in CI | 90% of lines and branches | 99.6% and 99.2% | runs/mutants.rst |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 in sign-off's count; survivor 103 proved equivalent by `make proofs`. HEAD: 28 of 30, 16 of 20; survivors 97 and 107 proved equivalent by `make proofs` | runs/signoff.rst, runs/mutants.rst |
-| cells | about 31,000 (estimate); sign-off `size` at most 93,000 logic cells | 115,527 cells at synthesis (sign-off's count), 85,232 logic cells; `size` passes. HEAD: 119,100 cells at synthesis (flow's count) | runs/signoff.rst |
-| netlist against RTL, equivalence, crossings, structure, gate simulation | pass | pass (`rtl`: 381 of 37,396 compare points rest on random cycles) | runs/signoff.rst |
-| utilization | 53% at RTL freeze | 53.4% at global placement | `make floorplan-check` |
+| bench runs | 12 at most, under 40 s | 12 runs, about 4.5 s of simulation | runs/mutants.rst |
+| coverage, in CI | 90% of lines and branches | 99.6% and 99.2% | runs/signoff.rst |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; survivors 97 and 107 proved equivalent by `make proofs` | runs/signoff.rst, runs/mutants.rst |
+| cells | about 31,000 (estimate); sign-off `size` at most 93,000 logic cells | 119,092 cells at synthesis (sign-off's count), 87,794 logic cells; `size` passes | runs/signoff.rst |
+| netlist against RTL, equivalence, crossings, structure, gate simulation | pass | pass (`rtl`: 381 of 38,380 compare points rest on random cycles) | runs/signoff.rst |
+| utilization | 53% at RTL freeze | 54.8% at global placement (route 19: 53.4%), in the fixed core | `make floorplan-check`, runs/signoff.rst |
 | outline | 4:1, die at most 4,113,700 um2 | 1014.24 x 4055.94 um die (4,113,686 um2), core 994.08 x 4033.26 um | runs/rtl_freeze.rst |
-| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.13% at most (lane 1); pockets 58.8% against 56.3% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
-| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.641, 0.440, 0.013 ns; fast: 1.324, 0.325, 0.008 ns | `make clock-report`, runs/signoff.rst |
-| routing | no overflow, no violation, no open net | detailed route 0 violations; trunk nets left open by the fourth ECO round routed again (4 -> 0); `routing` passes | runs/signoff.rst |
+| units in their bands | at most 2% of a unit's cell area outside; pockets between the sample banks no more than 10 points over the rest of the north band | 0.05% at most (control unit); pockets 61.1% against 59.1% | `make band-check BAND_STAGE=final`, runs/signoff.rst |
+| clock insertion, skew, sample-port spread | 2.7 ns, 0.6 ns, 0.5 ns at slow and fast | slow: 2.524, 0.412, 0.011 ns; fast: 1.195, 0.240, 0.006 ns | `make clock-report`, runs/signoff.rst |
+| routing | no overflow, no violation, no open net | global route no overflow; detailed route 0 violations; `routing` passes (0 of 115,818 nets open) | runs/signoff.rst, runs/closure_11.rst |
 | antennas | none | none; `antenna` passes | runs/signoff.rst |
-| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, the SRAM pins included | runs/signoff.rst |
-| static IR drop | 3% per rail | 0.103% worst rail (1.23 mV), with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
+| electrical | Liberty's slew, capacitance and fanout; a buffer at each port | met, the SRAM pins included (worst SRAM input 0.5635 ns against 0.5952 ns), after the fifth ECO round sized up one SRAM address driver | runs/signoff.rst, runs/closure_11.rst |
+| static IR drop | 3% per rail | 0.083% worst rail (0.999 mV), with ideal supplies on the TopMetal1 pins | runs/signoff.rst |
 | DRC, LVS | clean, no waiver | both pass; DRC density not checked, the SRAMs are black boxes | runs/signoff.rst |
-| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 935 figures a corner, all within; largest 1.85%, 1.89% and 2.06% at slow, typical and fast | `make views-check`, runs/signoff.rst |
+| Liberty views against the routed macro | within 5% (floors 5 ps, 0.5 fF) | 936 figures a corner, all within; largest 1.78%, 1.99% and 2.05% at slow, typical and fast | `make views-check`, runs/signoff.rst |
 | west and east sample pins | every pair at the same height, layer and shape | 37 of 37 pairs | as above |
-| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.914 / 5.075 / 5.707 ns, hold 1.472 / 0.881 / 0.555 ns at slow / typical / fast | as above |
-| seam of two abutted instances | no DRC marker that only the abutment makes | none: each layer's minimum spacing on 14 layers, and the kit's deck without density on 15 um strips of both edges, alone and together | `make views-check`, runs/closure_10.rst, after release 1.0 |
+| abutted pair from the Liberty views | setup and hold met at every corner | setup 3.933 / 5.091 / 5.730 ns, hold 0.977 / 0.566 / 0.339 ns at slow / typical / fast | as above |
+| seam of two abutted instances | no DRC marker that only the abutment makes | none: each layer's minimum spacing on 14 layers, and the kit's deck without density on 15 um strips of both edges, alone and together | as above |
 
 ## Status
 
 The RTL at HEAD mends five defects of release 1.0 (design review P35 to P39): a user whose fingers end windows n and n + 1 on one event lost symbols, a late finger result could land in the symbol that had just taken over its accumulator, a code change could complete while a window below its first number still waited in a crowded lane, `reg_ack` could rise during a core reset and fall with `reg_req` high, and a register port reset could pulse the payload load enable. Each has a test, in the bench or in `make cdc-reset-test`, that failed on release 1.0's RTL and passes on HEAD's; the bench still has twelve runs, and coverage and mutants pass in CI. The interface and the specification now also state the overflow spacing, the fill count, the `H_INIT` of a restart, the lane waits and large delay moves where they had left a reader to guess.
 
-The mended RTL is not signed off. Its first layout, route 20, overflowed in global route across the row of the lane 1 and lane 2 weight macros (836, -2.075 ns), because repair buffers of no unit carried 64 nets of lane 1 across that row and back, on top of the 48 new member nets from the control unit to the combiner. The global placement stage now moves such buffers with their unit (design review P29), and route 21, which `make` builds, has no overflow at global route (-0.899 ns, TNS -49.2, against release 1.0's -0.940 ns, TNS -123.6). Route 21 has been built through the finish stage, which passed with setup met by 0.035 ns at the slow corner and hold by 0.051 ns at the fast corner in both modes, 0 detailed route violations, no antenna or open net, and `make clock-report` passing at both corners on the finished database (slow: insertion 2.524 ns, skew 0.412 ns; runs/closure_11.rst). The views and `make signoff` are still to be run on it, so the figures in the table, the views in views/ and runs/signoff.csv remain release 1.0's, and sign-off's `rebuilt` and `record` checks will differ from them until route 21 is signed off. `make finish-case` runs the finish stage on the fourth ECO round's database as built and expects a hold miss. That miss was route 19's, and the case fails as it must at commit cff8d71. Route 21's fourth round meets hold (+0.051 ns at the fifth round's start), so there the case has no bad input; it was not run on route 21 and stays out of CI.
+The mended RTL is signed off on route 21 (runs/closure_11.rst, runs/signoff.rst). Its first layout, route 20, overflowed in global route across the row of the lane 1 and lane 2 weight macros (836, -2.075 ns), because repair buffers of no unit carried 64 nets of lane 1 across that row and back, on top of the 48 new member nets from the control unit to the combiner. The global placement stage now moves such buffers with their unit (design review P29), and route 21, which `make` builds, has no overflow at global route (-0.899 ns, TNS -49.2, against release 1.0's -0.940 ns, TNS -123.6). Route 21's first sign-off failed `electrical` alone: one SRAM address pin had 0.671 ns of slew against 0.595 ns, left since the route stage by the ECO rounds' electrical repair for a reason not traced (design review P40). The fifth ECO round now reads the pins over their Liberty slew and load limits on its extraction and sizes up their drivers (here one `sg13g2_buf_2` to `sg13g2_buf_4`), and the finish stage fails on any such pin. The second sign-off passed, but the four-state simulation could not build one line of the mended control unit with Icarus Verilog; the line now takes the same bits by a size cast, and its netlist is byte for byte equal to route 21's. The third, at commit 3d925be, gave SIGNOFF PASS with every own check passing, and so did the fourth, at commit 05db736, after a comment of the fifth round's script was corrected (the fifth round and the finish stage built again byte for byte equal). Commit 05db736 is release 1.1: `signoff run --release` there gave SIGNOFF PASS (31 checks, the release bars and `record` among them).
 
-Route 19 is signed off, and commit cff8d71 is release 1.0 (runs/signoff.rst, Release 1.0). In a clean checkout of that commit, `make signoff SIGNOFF_ARGS=--record JOBS=10` gave SIGNOFF PASS (30 checks) and all the project's own checks passed, with signoff/pending empty; `signoff run signoff/moab_mud.toml --release -j 5` gave SIGNOFF PASS (31 checks, the release bars and `record` among them). The checkout was clean, but its build folder was not empty: it was linked to the folder in which `make` had built route 19, so `make` ran the finish stage again, whose script had changed, and took every earlier stage by its content stamp. After the release, every one of those stages was built again from the release's scripts in checkouts of their own, and each database came out byte for byte equal to the one signed off: synthesis to global route from an empty build folder, the second to fifth ECO rounds from the first round's database (runs/closure_10.rst), and the route and first ECO stages from global route (runs/closure_9.rst). One build from an empty folder through the finish stage was not run in one piece; by the stage times of these rebuilds it takes about 5 hours at the thread counts of flow/flow.mk.
+Route 21's stages were built by `make` from the committed scripts, in one build folder but not in one piece: synthesis, floorplan and grid as built for route 20; global placement to global route by trial t1 of the group move in a build folder of its own, whose script was then committed unchanged, taken by their content stamps; then the route stage, the five ECO rounds and the finish stage, with the fifth round and the finish stage built again after the electrical repair, and synthesis again after the size cast (the same netlist). A build from an empty folder in one piece was not run for route 21; by its stage times it takes about 3.5 hours on this machine at the thread counts of flow/flow.mk.
 
-Route 19 (closure passes 8 and 9) closes the clock report's miss of route 18 (2.777 ns at the slow corner): the route stage repairs antennas before any hold, and the first three ECO rounds hold the clock trunk wires. The first sign-off run of route 19, through its third ECO round (commit 93d0c29), failed `routing` and `drc` on five spacing misses at a held trunk wire (design review P33); the fourth ECO round repairs the routing with the trunk wires read by their rule, and the fifth repairs the hold that this cost.
+Release 1.0 (commit cff8d71, runs/signoff.rst, Release 1.0) is route 19, of the RTL before the mends above.
 
 Still open, with their causes:
 
-- Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED, but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again, and the clock arrivals move (hold -0.018 ns at the fast corner after it on route 19). The fifth round repairs hold with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 19 they did not (`routing` and `drc` pass, runs/closure_9.rst). Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round (DRT-0206), was not traced.
-- Setup is met by 7 ps and hold by 23 ps on route 19 (17 ps and 51 ps on route 18).
+- Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED (28 on route 21, 46 on route 19), but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again (4 on route 21), and the clock arrivals can move (hold -0.018 ns at the fast corner after it on route 19; none lost on route 21). The fifth round routes with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 21 it routed two nets, and `routing` and `drc` pass. Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round on route 19 (DRT-0206), was not traced.
+- Setup is met by 35 ps and hold by 51 ps on route 21 (7 ps and 23 ps on route 19). The worst SRAM input slew is 0.5635 ns against its 0.5952 ns limit; only pins over their limit are repaired.
+- The fifth ECO round's stop on an electrical miss left after its rounds was not seen to fail, since its one miss was cleared in the first round; its reading of the misses was seen to find the miss on route 21's fourth round, and the finish stage's on the route stage's database (`make finish-case`).
 
-The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 19, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
+The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 21, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
 
 Other open items and known weaknesses:
 
 - `make -n signoff` runs `signoff run` in full, since the recipe calls `$(MAKE)` and make then runs it even with `-n`; the own checks are only printed.
-- The cell count is about 3.7 times the planned 31,000 (runs/trial_synthesis.rst).
+- The cell count is about 3.8 times the planned 31,000: 119,092 cells at synthesis on route 21 (runs/signoff.rst; runs/trial_synthesis.rst for the sizing).
 - Mutant survivors at HEAD are 12, 23, 95, 97, 104 and 107, listed with their reasons in runs/mutants.rst; 97 (on the combiner) and 107 (on the control unit) are proved equivalent by `make proofs`, in CI, and 104 acts only in cycles that the specification leaves free.
 - A core reset that falls inside the setup window of the `cfg_clk` edge at which `reg_ack` rises can leave `reg_ack` and `reg_rdata` with different decisions, because the reset clears the return synchronizer at once and `reg_rdata` must change in the cycle in which `reg_ack` rises (design review P38). No test covers it. An acknowledged write is performed again if `rst_n` is low for less than one `clk` cycle, which the interface excludes.
 - The tests of the core reset inside an access and of mutant 29 rely on timing inside the design that the bench cannot see (when the request is taken and the done flag set, and two write events one cycle apart). They were checked once with probes that reached inside the design; a later change of latency could make them pass without reaching those cycles.
@@ -66,6 +67,7 @@ Other open items and known weaknesses:
 - The reference model completes a code change at the window end and performs a held second code write then, while the RTL also waits for every pending window below the switch. Above the nominal rate in a crowded lane the two can give a held second write different first symbols; no vector does that.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
 - The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passed it in closure pass 8's trials; the step now adds every signal net without a wire, seen only on those trials' databases.
+- The four-state simulation (`make xcheck`) was not run on the mended RTL until its sign-off, so the line that Icarus would not build was found only then; it now runs in `make ci` with its bad-input case.
 - The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
 
 ## Tools and commands
@@ -74,13 +76,13 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 
 | command | what it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | the test command: model unit tests, `make proofs` (the proofs of mutants 107 on the control unit and 97 on the combiner pass and their broken cases fail), vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
+| `make ci` (run by `.ci/run`) | the test command: model unit tests, `make proofs` (the proofs of mutants 107 on the control unit and 97 on the combiner pass and their broken cases fail), `make cdc-reset-test` and `make xcheck` with their bad-input cases, vectors replayed through the model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and bad-input cases, and `signoff run --early` on the placed database |
 | `make vectors` | regenerates tests/cases/ from model/gen_cases.py and replays every case through the model |
 | `make bench`, `make mutants` | the testbench alone, or with coverage and mutants |
 | `make flow-place`, `make flow-cts`, `make flow-grt` | the flow through placement, clock tree, or global route with its repair (build/flow/) |
-| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make flow-eco5`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), the fifth (hold on the extraction of the fourth, with the trunk wires held), and the final database, netlist, GDS and picture; the finish stage fails on a negative worst setup or hold slack at either corner in `func` or `shift` |
+| `make flow-route`, `make flow-eco`, `make flow-eco2`, `make flow-eco3`, `make flow-eco4`, `make flow-eco5`, `make layout` | detailed route with its antenna rounds, the first ECO round on extracted parasitics with its open net check, the second ECO round (repair buffers moved onto their lines, drive buffers, hold on the finished routing), the third (sizing and hold on the extraction of the finished routing, hold cells with antenna misses moved to their drivers), the fourth (the routing checked and repaired with the clock trunk wires read with their non-default rule), the fifth (hold and the pins over their Liberty slew or load limits on the extraction of the fourth, with the trunk wires held), and the final database, netlist, GDS and picture; the finish stage fails on a negative worst setup or hold slack at either corner in `func` or `shift`, and on any pin over its Liberty slew or load limit |
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match, the abutted pair, and the spacing and the kit's DRC deck across the seam of two abutted instances |
 | `make cdc-reset-test`, `make cdc-reset-cases` | the testbench of the register crossing alone, which resets the register port while the core holds a request, with one of two flops seeing the reset late, and its bad inputs, which must fail; both run in `make ci` |
-| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on route 19's fourth ECO round (hold -0.018 ns at the fast corner) |
+| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on the route stage's database, which must fail with a setup, a hold and a slew line (route 21: -0.681 ns, -0.026 ns, one SRAM address pin at 0.670 ns against 0.595 ns) |
 | `make signoff` | rebuilds the layout and the views, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

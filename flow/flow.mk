@@ -180,22 +180,33 @@ finish-case: $(FLOW_BUILD)/route.odb
 	  grep '^FAIL timing\|^FAIL electrical' $(FINISH_CASE)/final.log | sed 's/^/ok   finish case: /'; \
 	fi
 
-# FIFTH ROUND CASE
+# FIFTH ROUND CASES
 # The router does not route again, in a session, a net it has read there as
 # FIXED, and when the fifth round's open net step leaves only nets with a
 # non-default rule open, the round writes eco5_resume.odb and goes on in a
-# new session of its own, which routes them (flow/eco5.tcl). The case
-# writes that database from the fourth round's, with one such net's wire
-# taken away (tests/cases/eco5/resume_open.tcl), and runs the new session on
-# it: the session must route the net and write the round's database, which
-# it does only with no open net left. The first session's step into the new
-# one is not run by the case.
-.PHONY: eco5-case
+# new session of its own, which routes them (flow/eco5.tcl). Two cases run
+# this, each on the fourth round's database, and eco5-case runs both:
+#  - eco5-case-resume writes the database that the first session leaves,
+#    with one such net's wire taken away (tests/cases/eco5/resume_open.tcl),
+#    and runs the new session on it alone;
+#  - eco5-case-round runs the round from its start, and takes that net's
+#    wire away right after the first detailed routing of the session
+#    (tests/cases/eco5/open_in_round.tcl). The open net step must then
+#    fail to route it, and the round must go into a new session, route it
+#    there and finish.
+# Each must route the net and write the round's database, which the round
+# does only with no open net left. ECO5_CASE_SCRIPT names the round's
+# script that eco5-case-round runs.
+.PHONY: eco5-case eco5-case-resume eco5-case-round
 ECO5_CASE := $(FLOW_BUILD)/cases/eco5
+ECO5_ROUND_CASE := $(FLOW_BUILD)/cases/eco5_round
 ECO5_CASE_NET ?= net52919
 ECO5_CASE_THREADS ?= $(ROUTE_THREADS)
+ECO5_CASE_SCRIPT ?= flow/eco5.tcl
 
-eco5-case: $(FLOW_BUILD)/eco4.odb
+eco5-case: eco5-case-resume eco5-case-round
+
+eco5-case-resume: $(FLOW_BUILD)/eco4.odb
 	@rm -rf $(ECO5_CASE) && mkdir -p $(ECO5_CASE)
 	@CASE_INPUT=$< CASE_NET=$(ECO5_CASE_NET) CASE_OUTPUT=$(ECO5_CASE)/eco5_resume.odb $(OPENROAD) tests/cases/eco5/resume_open.tcl \
 	  > $(ECO5_CASE)/input.log 2>&1 || { echo "FAIL eco5 case: its input was not written"; tail -5 $(ECO5_CASE)/input.log; exit 1; }
@@ -209,6 +220,27 @@ eco5-case: $(FLOW_BUILD)/eco4.odb
 	  echo "FAIL eco5 case: no database written"; exit 1; \
 	else \
 	  grep '^eco5_r1_resumed: \(1 nets\|open nets\)\|^eco5: round 1 routed' $(ECO5_CASE)/eco5.log | sed 's/^/ok   eco5 case: /'; \
+	fi
+
+eco5-case-round: $(FLOW_BUILD)/eco4.odb
+	@rm -rf $(ECO5_ROUND_CASE) && mkdir -p $(ECO5_ROUND_CASE)
+	@ln -s $(abspath $<) $(ECO5_ROUND_CASE)/eco4.odb
+	@if ! CASE_SCRIPT=$(ECO5_CASE_SCRIPT) CASE_NET=$(ECO5_CASE_NET) FLOW_BUILD=$(ECO5_ROUND_CASE) FLOW_THREADS=$(ECO5_CASE_THREADS) \
+	    $(OPENROAD) tests/cases/eco5/open_in_round.tcl > $(ECO5_ROUND_CASE)/eco5.log 2>&1; then \
+	  echo "FAIL eco5 round case: the round failed"; tail -5 $(ECO5_ROUND_CASE)/eco5.log; exit 1; \
+	elif ! grep -q '^eco5 case: $(ECO5_CASE_NET) without its wire after the first detailed routing$$' $(ECO5_ROUND_CASE)/eco5.log; then \
+	  echo "FAIL eco5 round case: $(ECO5_CASE_NET)'s wire was not taken away"; exit 1; \
+	elif ! grep -q '^eco5_r1: nets with a non-default rule left open, routed in a new session: $(ECO5_CASE_NET)$$' $(ECO5_ROUND_CASE)/eco5.log; then \
+	  echo "FAIL eco5 round case: the first session did not go into a new one"; exit 1; \
+	elif ! grep -q '^eco5_r1_resumed: 1 nets to route in this session: $(ECO5_CASE_NET)$$' $(ECO5_ROUND_CASE)/eco5.log; then \
+	  echo "FAIL eco5 round case: the new session did not take $(ECO5_CASE_NET)"; exit 1; \
+	elif ! test -s $(ECO5_ROUND_CASE)/eco5.odb; then \
+	  echo "FAIL eco5 round case: no database written"; exit 1; \
+	elif test -e $(ECO5_ROUND_CASE)/eco5_resume.odb; then \
+	  echo "FAIL eco5 round case: the new session's input was left behind"; exit 1; \
+	else \
+	  grep '^eco5 case:\|^eco5_r1: open nets\|^eco5_r1: nets with\|^eco5_r1_resumed: \(1 nets\|open nets\)\|^eco5: round 1 routed' \
+	    $(ECO5_ROUND_CASE)/eco5.log | sed 's/^/ok   eco5 round case: /'; \
 	fi
 
 $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/grid.odb $(FLOW_BUILD)/gplace.odb $(FLOW_BUILD)/place.odb \

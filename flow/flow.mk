@@ -4,8 +4,11 @@ DESIGN_TOP ?= moab_mud
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 
-# Thread counts by stage. A stage repeats exactly only at the same count, so
-# these are the counts that built the committed results.
+# Thread counts by stage: the counts that built the committed results. The
+# global placement at 2 threads and the route and fifth ECO stages at 8
+# built the same databases as at these counts (runs/closure_12.rst); the
+# other stages were not run at other counts. openroad runs at most as many
+# threads as the machine has processors.
 PLACE_THREADS ?= 4
 CTS_THREADS ?= 4
 ROUTE_THREADS ?= 12
@@ -196,7 +199,8 @@ finish-case: $(FLOW_BUILD)/route.odb
 #    there and finish.
 # Each must route the net and write the round's database, which the round
 # does only with no open net left. ECO5_CASE_SCRIPT names the round's
-# script that eco5-case-round runs.
+# script that eco5-case-round runs; with commit eb45a5a's, the case stops
+# in the open net step (runs/closure_12.rst).
 .PHONY: eco5-case eco5-case-resume eco5-case-round
 ECO5_CASE := $(FLOW_BUILD)/cases/eco5
 ECO5_ROUND_CASE := $(FLOW_BUILD)/cases/eco5_round

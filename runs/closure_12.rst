@@ -6,7 +6,7 @@ On two other machines, ``make signoff`` in a clean checkout of commit eb45a5a st
     eco5_r1: open nets after round 2: 1 net52919
     Error: eco5.tcl, 94 1 nets still open after two rounds of routing them again
 
-``net52919`` is one of the ten nets with the tree stage's ``clock_trunk`` non-default rule (from ``clock_trunk_4`` to ``wire52944`` and ``max_length52945``), which the ECO rounds hold as FIXED. The detailed router does not route again, in a session, a net that it has read there as FIXED (design review P22, runs/closure_8.rst). So once the open net step had taken the net's wire away, neither of its two rounds routed it, and the stage stopped (design review P41). This pass rebuilt route 21 from an empty build folder on this machine, changed the fifth round so that it routes such a net in a new session, and signed the rebuilt layout off. The other machines' logs were not available beyond the lines above. Setup figures are at the slow corner and hold at the fast corner.
+``net52919`` is one of the ten nets with the tree stage's ``clock_trunk`` non-default rule (from ``clock_trunk_4`` to ``wire52944`` and ``max_length52945``), which the ECO rounds hold as FIXED. The detailed router does not route again, in a session, a net that it has read there as FIXED (design review P22, runs/closure_8.rst). So once the open net step had taken the net's wire away, neither of its two rounds routed it, and the stage stopped (design review P41). This pass rebuilt route 21 from an empty build folder on this machine, changed the fifth round so that it routes such a net in a new session, ran that change in two kept cases, one of which makes the round stop as the other machines' did with the earlier script, ran three stages at other thread counts, and signed the rebuilt layout off. The other machines' logs were not available beyond the lines above. Setup figures are at the slow corner and hold at the fast corner.
 
 Route 21 from an empty build folder
 -----------------------------------
@@ -73,7 +73,7 @@ Two bad inputs were tried first, and neither reached the first session's failure
 - The fourth round's database with part of ``net52919``'s wire taken off. The fifth round stopped at its first step, the extraction of its input (``Error: extract.tcl, 9 1 drivers partially without parasitics``), as it must for a partly open input. A first cut that took half the wire's paths also took the driver's, and the SPEF then held the net with an empty ``*CONN`` section, which the timing reader refused (STA-1670, syntax error).
 - The fourth round's database without ``clock_trunk_3_net``'s antenna diode (``ANTENNA_3``), so that the round's antenna repair would give the held net a diode and take its wire. Without the diode the net breaks no antenna rule (``check_antennas``: 0 violations), so the round would not touch it.
 
-The kept case, ``make eco5-case``, writes the database that the first session leaves (tests/cases/eco5/resume_open.tcl): the fourth round's database without fill, the ten nets with the rule held FIXED, and ``net52919`` without its wire. It then runs the new session on that database (6 threads here; build/flow/cases/eco5/eco5.log)::
+The first kept case, ``make eco5-case-resume``, writes the database that the first session leaves (tests/cases/eco5/resume_open.tcl): the fourth round's database without fill, the ten nets with the rule held FIXED, and ``net52919`` without its wire. It then runs the new session on that database (6 threads here; build/flow/cases/eco5/eco5.log)::
 
     ok   eco5 case: resume input: net52919 without its wire, 1 signal nets without a wire
     eco5_r1_resumed: 1 nets to route in this session: net52919
@@ -93,7 +93,60 @@ The kept case, ``make eco5-case``, writes the database that the first session le
 
 The session routed the net with 0 violations, found no open net, and went on with the second round, which sized the SRAM address driver as the first round does on the whole path, and wrote eco5.odb. The case was not timed against the finished layout.
 
-The first session's step into the new one (reading the nets left open, writing the database and starting the new session) was read line by line against the open net step's files, but no run made it. No input was found that makes the router lose a held trunk wire inside the first session on this machine.
+The second kept case, ``make eco5-case-round`` (commit 1f547e5), runs the round from its start on the fourth round's database, through the same script, with one change made by tests/cases/eco5/open_in_round.tcl: right after the first detailed routing of the session, in which the router has read the nets with the rule as FIXED, ``net52919`` loses its wire. ``make eco5-case`` runs both cases. At 12 threads, the routing stages' count (build/flow/cases/eco5_round/eco5.log; 65 minutes beside probes of 2 to 8 threads)::
+
+    ok   eco5 round case: eco5 case: net52919 without its wire after the first detailed routing
+    ok   eco5 round case: eco5_r1: open nets after round 0: 1 net52919
+    ok   eco5 round case: eco5_r1: open nets after round 1: 1 net52919
+    ok   eco5 round case: eco5_r1: open nets after round 2: 1 net52919
+    ok   eco5 round case: eco5_r1: nets with a non-default rule left open, routed in a new session: net52919
+    ok   eco5 round case: eco5_r1_resumed: 1 nets to route in this session: net52919
+    ok   eco5 round case: eco5_r1_resumed: open nets after round 0: 0
+    ok   eco5 round case: eco5: round 1 routed: worst hold 0.051 ns over both modes
+    ok   eco5 round case: eco5: round 1 routed: 0 electrical misses
+
+The open net step's two rounds of routing left the net open (4 violations, then 0, in each), and the step logged the line with which the stage stopped on the other machines. The round then wrote eco5_resume.odb and started the new session, which read nine trunk wires FIXED and ``net52919`` without a wire, routed it (13 violations, then 0), found no open net, and timed the round at setup +0.035 ns and hold +0.051 ns with no electrical miss. It wrote eco5.odb, took eco5_resume.odb away, and the first session ended with 0. The first session's step into the new one has now run; it ran here on an input made for it, not on a layout of the other machines.
+
+The same case with commit eb45a5a's fifth round script (the case's script run with ``CASE_SCRIPT`` naming that script, beside the other flow scripts of that commit, at 12 threads) stopped as the other machines' runs did; the error names the case's script, which sources the round's::
+
+    eco5 case: net52919 without its wire after the first detailed routing
+    eco5_r1: open nets after round 0: 1 net52919
+    eco5_r1: open nets after round 1: 1 net52919
+    eco5_r1: open nets after round 2: 1 net52919
+    Error: open_in_round.tcl, 28 1 nets still open after two rounds of routing them again
+
+So the case fails on the flow that stopped on the other machines and passes on HEAD's.
+
+Thread counts
+-------------
+
+openroad runs a command at no more threads than the machine has processors: ``set_thread_count 16`` on this 15-processor machine logs ``Using 15 thread(s)``, and nothing else is said. A machine with fewer than 12 processors therefore runs the routing stages at fewer threads than flow/flow.mk pins. To see whether that could give another machine another layout, three stages were run again here from route 21's databases, each in a folder of its own at another count, and their databases compared with route 21's (``cmp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - count of the flow
+     - count of the run
+     - database
+   * - global placement
+     - 4
+     - 4, with ``OMP_NUM_THREADS=2``
+     - equal
+   * - global placement
+     - 4
+     - 2
+     - equal
+   * - route
+     - 12
+     - 8
+     - equal
+   * - fifth ECO round
+     - 12
+     - 8
+     - equal
+
+At these counts the stages' results do not depend on the thread count. The placement, tree, global route and first four ECO stages were not run at other counts. This machine has 15 processors (AMD EPYC, with AVX2 and FMA, without AVX-512) and runs OpenROAD 26Q2 (sha256 of ``openroad.bin`` 612d115f42d6b5f4...) and Yosys 0.69+post. What the other machines have and run was not known here.
 
 Sign-off of the rebuilt layout
 ------------------------------

@@ -682,3 +682,21 @@ Every run that decided something, newest last. Setup figures are at the slow cor
      - 0 (drc passes)
      - 1,801,580
      - closure_12.rst, signoff.rst
+   * - eco5 round case (1f547e5)
+     - fifth ECO round from route 21's fourth, with ``net52919``'s wire taken away after its first detailed routing: the open net step left it open after two rounds, the round went into its new session, which routed it and wrote the round's database; with commit eb45a5a's script the case stopped there
+     - +0.035
+     - 0
+     - +0.051 fast
+     -
+     - 0 (router)
+     -
+     - closure_12.rst
+   * - thread count probes
+     - global placement at 2 threads, route and fifth ECO round at 8, each from route 21's databases: each database byte for byte equal to route 21's
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_12.rst

@@ -44,7 +44,7 @@ The RTL at HEAD mends five defects of release 1.0 (design review P35 to P39): a 
 
 The mended RTL is signed off on route 21 (runs/closure_11.rst, runs/signoff.rst), which `make` builds. The global placement stage moves each group of repair buffers of no unit that serves one unit with that unit (design review P29), and global route has no overflow (-0.899 ns, TNS -49.2). The fifth ECO round sizes up the driver of any pin over its Liberty slew or load limit on its extraction (design review P40; on route 21 one SRAM address driver, `sg13g2_buf_2` to `sg13g2_buf_4`). It routes in a new session any net with a non-default rule that its open net step leaves open, since the router does not route again in a session a net it has held there as FIXED (design review P41). The finish stage fails on a negative worst setup or hold slack at either corner in either mode, and on any pin over its Liberty slew or load limit. Commit 05db736 is release 1.1: `signoff run --release` there gave SIGNOFF PASS (31 checks, the release bars and `record` among them).
 
-`make` with the flow of commit 8c8a269 built route 21 from an empty build folder in one piece on this machine, at the thread counts of flow/flow.mk: synthesis to the finish stage took 4 h 19 min (runs/closure_12.rst). Each stage logged the figures recorded for route 21, the layout picture came out byte for byte equal, and the views rebuilt from it equal the committed ones. On two other machines, the fifth round of commit eb45a5a stopped with `net52919`, a clock net with the `clock_trunk` rule, open after two rounds of routing it again. This machine's open net step listed no open net there. The fifth round now routes such a net in a new session. A kept case runs that session on the database the first session leaves (`make eco5-case`), but no run has taken the first session's step into it. Why the machines differ was not traced, and the fifth round at HEAD was not run on those machines.
+`make` with the flow of commit 8c8a269 built route 21 from an empty build folder in one piece on this machine, at the thread counts of flow/flow.mk: synthesis to the finish stage took 4 h 19 min (runs/closure_12.rst). Each stage logged the figures recorded for route 21, the layout picture came out byte for byte equal, and the views rebuilt from it equal the committed ones. On two other machines, the fifth round of commit eb45a5a stopped with `net52919`, a clock net with the `clock_trunk` rule, open after two rounds of routing it again; this machine's open net step listed no open net there. The fifth round now routes such a net in a new session. `make eco5-case` runs this on route 21's fourth round in two cases (runs/closure_12.rst). One runs the round from its start and takes `net52919`'s wire away after the round's first routing: the open net step logs the line with which the other machines stopped, and the round goes into the new session, which routes the net and writes the round's database; with commit eb45a5a's script the same case stops as those machines did. The other runs the new session alone on the database the first session leaves. Why the machines differ was not traced. A machine with fewer processors than a stage's thread count runs it at fewer threads (openroad takes the count down), but global placement at 2 threads and the route stage and fifth round at 8 built the same databases here as at the flow's counts; the other stages were not run at other counts. The fifth round at HEAD was not run on those machines.
 
 Release 1.0 (commit cff8d71, runs/signoff.rst, Release 1.0) is route 19, of the RTL before the mends above.
 
@@ -66,7 +66,7 @@ Other open items and known weaknesses:
 - The bench matches a soft word to its expected entry by a 4-bit symbol number, looking up to 8 entries ahead, so it could pair a word with the wrong entry.
 - The reference model completes a code change at the window end and performs a held second code write then, while the RTL also waits for every pending window below the switch. Above the nominal rate in a crowded lane the two can give a held second write different first symbols; no vector does that.
 - At 3 lanes a window can wait longer than one window period. The vectors are generated for 4 lanes only.
-- The flow's results differ between machines at the same thread counts: on two other machines the fifth ECO round found a clock trunk net open where this machine found none (design review P41). The cause was not traced, so a layout built on another machine may differ from route 21 and from runs/signoff.csv.
+- The flow's results differ between machines: on two other machines the fifth ECO round found a clock trunk net open where this machine found none (design review P41). The cause was not traced; the three stages run here at other thread counts gave the same databases. A layout built on another machine may differ from route 21 and from runs/signoff.csv.
 - The open net check of the ECO rounds was seen to fail only on route 11's ECO database; no kept case makes it fail in CI, which does not route. It lists only drivers with part of their net extracted, so a net with no wire at all passed it in closure pass 8's trials; the step now adds every signal net without a wire, seen only on those trials' databases.
 - The four-state simulation (`make xcheck`) was not run on the mended RTL until its sign-off, so the line that Icarus would not build was found only then; it now runs in `make ci` with its bad-input case.
 - The placement stage now builds the `scan_en` tree itself, because the repair's own buffering of that 11,750-pin net did not finish in 2.5 hours with the OpenROAD version on this machine.
@@ -85,5 +85,5 @@ The sign-off tool is `signoff` (version 1.6), which must be installed on the mac
 | `make views`, `make views-update` | the hand-off views from the final database into build/views/, and the copy of the LEF and Liberty files into views/ |
 | `make clock-report`, `make scan-shift`, `make xcheck`, `make band-check`, `make views-check` | the project's own checks: clock insertion, skew and port spread at both corners, the scan-shift simulation through every chain, the four-state simulation after reset, each unit's share outside its band, and the views against the routed macro, the pin match, the abutted pair, and the spacing and the kit's DRC deck across the seam of two abutted instances |
 | `make cdc-reset-test`, `make cdc-reset-cases` | the testbench of the register crossing alone, which resets the register port while the core holds a request, with one of two flops seeing the reset late, and its bad inputs, which must fail; both run in `make ci` |
-| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case`, `make eco5-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on the route stage's database, which must fail with a setup, a hold and a slew line (route 21: -0.681 ns, -0.026 ns, one SRAM address pin at 0.670 ns against 0.595 ns); `eco5-case` runs the fifth ECO round's new session on the database that its first session leaves when a net with a non-default rule stays open (the fourth round's, with `net52919`'s wire taken away), and the session must route the net and write the round's database (about 45 minutes beside other runs; not in CI) |
+| `make check-cases`, `make clock-cases`, `make scan-cases`, `make xcheck-cases`, `make views-cases`, `make finish-case`, `make eco5-case` | each own check on its bad inputs, which must fail; `finish-case` runs the finish stage on the route stage's database, which must fail with a setup, a hold and a slew line (route 21: -0.681 ns, -0.026 ns, one SRAM address pin at 0.670 ns against 0.595 ns); `eco5-case` runs `eco5-case-round`, the fifth ECO round from its start with `net52919`'s wire taken away after its first detailed routing, in which the round must go into its new session, route the net and write its database (about 65 minutes beside other runs), and `eco5-case-resume`, the new session alone on the database that the first session leaves, which must do the same (about 45 minutes); not in CI |
 | `make signoff` | rebuilds the layout and the views, then runs every check of `signoff` and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |

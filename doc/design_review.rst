@@ -316,4 +316,4 @@ Reading the first routed layout (route 3) and its sign-off run, and the closure 
      - serious
      - The ECO rounds hold every net with a non-default rule as FIXED, and the detailed router does not route again, in a session, a net that it has read there as FIXED (P22). A net with the rule that the fifth round's open net step lists therefore stays open through the step's two rounds, and the stage stops. On two other machines, ``make signoff`` at commit eb45a5a stopped so in the fifth round's first round, with ``net52919`` (a clock net with the ``clock_trunk`` rule) open after two rounds of routing it again. On this machine the same commit, built from an empty folder, listed no open net there. Why the machines differ was not traced; the global placement, route and fifth round stages run here at other thread counts built the same databases (runs/closure_12.rst).
      - When the only nets left open are nets with the rule, the fifth round writes its database and runs itself again in a new session (flow/eco5.tcl). That session takes those nets' wires away before its first detailed routing, routes them, repairs antennas and checks open nets, and goes on with the round's timing and the rounds left. Any other open net, or the same nets open again in the new session, stops the stage.
-     - ``make eco5-case``, two cases on route 21's fourth round (runs/closure_12.rst). ``eco5-case-round`` runs the round from its start and takes ``net52919``'s wire away right after its first detailed routing (tests/cases/eco5/open_in_round.tcl): the open net step left the net open after its two rounds, as on the other machines, and the round went into the new session, which routed the net, found no open net and wrote the round's database; with commit eb45a5a's script the same case stopped there, as those machines did. ``eco5-case-resume`` runs the new session alone on the database that the first session leaves (tests/cases/eco5/resume_open.tcl); it routed the net and wrote the database. Neither is in CI, which does not route. The fix was not run on the machines where the stage stopped.
+     - ``make eco5-case``, two cases on route 21's fourth round (runs/closure_12.rst). ``eco5-case-round`` runs the round from its start and takes ``net52919``'s wire away right after its first detailed routing (tests/cases/eco5/open_in_round.tcl): the open net step left the net open after its two rounds, as on the other machines, and the round went into the new session, which routed the net, found no open net and wrote the round's database; with commit eb45a5a's script the same case stopped there, as those machines did. The first three ECO rounds hold the nets with the rule FIXED too and have the same open net step without the new session; on route 21 here their steps listed no open net, and no case makes one of them leave a trunk net open. ``eco5-case-resume`` runs the new session alone on the database that the first session leaves (tests/cases/eco5/resume_open.tcl); it routed the net and wrote the database. Neither is in CI, which does not route. The fix was not run on the machines where the stage stopped.

@@ -52,6 +52,7 @@ Still open, with their causes:
 
 - Spacing to the held trunk wires (design review P33): the detailed router spaces the nets it routes from a wire it holds as FIXED as if the wire had the default width. The fourth ECO round repairs such misses with the trunk wires ROUTED (28 on route 21, 46 on route 19), but the router then rewrites the trunk wires and leaves some trunk nets open, which the open net step routes again (4 on route 21), and the clock arrivals can move (hold -0.018 ns at the fast corner after it on route 19; none lost on route 21). The fifth round routes with the trunk wires held again, so the nets it routes can come too near a trunk wire once more; on route 21 it routed two nets, and `routing` and `drc` pass. Why the router leaves ROUTED trunk nets open, and why it stopped on one in a trial of the fifth round on route 19 (DRT-0206), was not traced.
 - Setup is met by 35 ps and hold by 51 ps on route 21 (7 ps and 23 ps on route 19). The worst SRAM input slew is 0.5635 ns against its 0.5952 ns limit; only pins over their limit are repaired.
+- The first three ECO rounds also hold the nets with a non-default rule FIXED and end with the same open net step, but without the fifth round's new session: a trunk net that their routing left open would stop them as the fifth round stopped on two other machines (design review P41). On route 21 here their open net steps listed no open net.
 - The fifth ECO round's stop on an electrical miss left after its rounds was not seen to fail, since its one miss was cleared in the first round; its reading of the misses was seen to find the miss on route 21's fourth round, and the finish stage's on the route stage's database (`make finish-case`).
 
 The hand-off views (LEF and Liberty at three corners) are committed in views/ from route 21, and sign-off's `rebuilt` check holds them equal to the rebuilt ones.
